@@ -1,0 +1,147 @@
+BITONTO-ITC design review
+=========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it step by step: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, clock and power
+plans, and the design's own hazards. Each finding below was shown with a
+failing case. A second reading of the plan added DR11 to DR13. The status
+column says whether the covering test or run exists and passes on the design
+as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR1
+     - One lane released with a 64-slice backlog while the leading cores'
+       new responses return after a short round trip. With round-robin
+       arbitration at the port the backlog drains at about 6 cycles a
+       slice, and the power window misses the peak.
+     - high
+     - Oldest-slice-first delivery of waiting responses is an integration
+       requirement of the interface. The bench router arbitrates that way
+       with a round trip of at least 16 cycles.
+     - bench run ``test=workload``, figure drain_cycles_per_slice at most 1.0
+     - planned
+   * - DR2
+     - A repeater register added to the write-data path only. Lane 5 writes
+       slice s at cycle t and lane 6 completes s at t+1, so lane buffer 5
+       sees the write and the read at one edge and returns slice s-64.
+     - medium
+     - The depth from I1 to the lane-buffer pins is one stage, and write
+       data, address, enables, read issue and bypass travel in it together.
+     - realign pipeline model; bench run ``test=order``
+     - planned
+   * - DR3
+     - Seed 510 written and start written in the next cycle. The write takes
+       a deeper path than start to prefetch and meets the first prefetch of
+       seed 0 at the even bank.
+     - medium
+     - Register writes and start travel one pipeline in order, and start
+       takes effect at the same edge as a memory write.
+     - bench run ``test=config``
+     - planned
+   * - DR4
+     - LANES chosen after synthesis as 5 or 9. A west column of four lane
+       buffers is 16 um too tall at LANES 5, and the east column 66 um too
+       tall at LANES 9.
+     - high
+     - Columns are derived from LANES (ceil(LANES/2) west, floor(LANES/2)
+       and the signature memory east) and the south band takes the rest.
+     - floorplan stage and the floorplan check in CI
+     - planned
+   * - DR5
+     - Seeds and signatures loaded, BIST run, then start (or BIST in
+       mid-test). BIST leaves zeros, the LFSR sticks at zero, every
+       signature mismatches and healthy cores are reported.
+     - high
+     - BIST aborts a running test with a status bit and no fault reports.
+       BIST clears the stores-loaded status, and start is rejected until
+       the stores are written again.
+     - bench run ``test=mbist``
+     - planned
+   * - DR6
+     - Configuration bank clock-gated by its write strobe and reset
+       synchronously. The strobe is low in reset, the gate stays shut and
+       the bank keeps its power-up value.
+     - high
+     - A gated bank with a reset value is also enabled by the internal
+       reset.
+     - gate-level simulation from all ones and random starts; four-state
+       reset check
+     - planned
+   * - DR7
+     - Reset asserted with the window full. After release stale responses
+       are reported as protocol errors of healthy cores, or accepted into
+       the new test. A long ``noc_tx_stop`` fires the watchdog and reports
+       every core.
+     - medium
+     - Test tag in the header, echoed by the cores, and stale responses
+       dropped and counted. Watchdog paused while ``noc_tx_stop`` is 1. A
+       slice that no lane delivered sets one status bit.
+     - bench runs ``test=reset`` and ``test=stalls``
+     - planned
+   * - DR8
+     - The BIST select held at 0 in func and 1 in bist, so the select
+       switching at speed to the wrapper multiplexers is timed in neither
+       mode.
+     - medium
+     - func puts no case analysis on the BIST select, and bist holds it at 1.
+     - sign-off timing in func and bist, with a path through a wrapper
+       multiplexer select in the run record
+     - planned
+   * - DR9
+     - Drain window at SS. The fakeram Liberty's own clock power plus the
+       estimates, and 15 bump sites on a die equal to the core, give about
+       12 mV of drop in M8 and M9 alone against 15.1 mV for the whole grid.
+     - high
+     - Macros count at exactly the estimates (power analysis on Liberty
+       copies without internal power). The die is chosen with the bump
+       array, and strap density follows the load.
+     - sign-off IR at the drain window; IR map at 1.25 times the load
+     - planned
+   * - DR10
+     - ``scan_en`` held at 0 in func and bist and at 1 in shift. The
+       scan-enable network is then never timed, and sign-off rejects an
+       inserted enable that keeps one value in every mode.
+     - medium
+     - shift holds only ``scan_mode`` at 1 and leaves ``scan_en`` free.
+     - sign-off timing in shift
+     - planned
+   * - DR11
+     - A core stops taking stimulus. Its copies back up, the router holds
+       ``noc_tx_stop``, and the watchdog, paused by stop, never expires,
+       so the faulty core is never reported.
+     - high
+     - A hard limit that stop does not pause ends the test and reports
+       every lane that has not delivered the oldest slice.
+     - bench run ``test=stalls``
+     - planned
+   * - DR12
+     - A reset of the block alone returns the tag to its initial value.
+       Old responses of the reset test then match the next test's tag, core
+       and slice numbers and are accepted, and the real responses are
+       reported as protocol errors.
+     - high
+     - The tag is taken from the start write. The control processor, which
+       keeps its state through the block's reset, chooses a tag that no
+       outstanding response can carry.
+     - bench run ``test=reset``
+     - planned
+   * - DR13
+     - The group and length registers are rewritten during a test. Responses
+       of the old lane core are then dropped as outside the group, a healthy
+       core is reported under a core that was never tested, and a changed
+       length gives false signature mismatches.
+     - medium
+     - Writes to every test register, the seeds and the signatures are
+       rejected and flagged during a test, and so is a second start.
+     - bench run ``test=config``
+     - planned
