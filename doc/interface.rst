@@ -442,7 +442,7 @@ x^128 + x^126 + x^101 + x^99 + 1. With state s[127:0], one step gives
 s' = {s[126:0], s[127] ^ s[125] ^ s[100] ^ s[98]}. A window's first slice is
 taken from the seed itself and each later slice from one more step. The phase
 shifter forms slice bit j (0 to 255) as s[a] ^ s[b] ^ s[c], with a = j mod 128,
-b = (5j + 17) mod 128 and c = (13j + 70) mod 128.
+b = (5j + 17 + 64 (j div 128)) mod 128 and c = (13j + 70) mod 128.
 
 At most 64 slices are sent and not yet voted. The LFSR steps only when its
 flit enters the egress queue, so stop and a full window pause the stimulus
