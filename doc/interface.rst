@@ -444,9 +444,11 @@ taken from the seed itself and each later slice from one more step. The phase
 shifter forms slice bit j (0 to 255) as s[a] ^ s[b] ^ s[c], with a = j mod 128,
 b = (5j + 17 + 64 (j div 128)) mod 128 and c = (13j + 70) mod 128.
 
-At most 64 slices are sent and not yet voted. The LFSR steps only when its
-flit enters the egress queue, so stop and a full window pause the stimulus
-without loss.
+At most 64 slices are queued or sent and not yet voted. The LFSR steps only
+when its flit enters the egress queue, so stop and a full window pause the
+stimulus without loss. A response is checked against the stimulus flits
+presented on ``noc_tx`` up to and including the cycle in which the response
+is sampled at its pin.
 
 Responses and realignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -507,9 +509,16 @@ Abort
 
 CONTROL.abort ends a running test at once. A rising edge of ``mbist_start``
 does the same and also sets STATUS.bist_abort. Fault reports not yet sent are
-discarded, none is sent after the abort, and STATUS.aborted is set. Flits
-already queued on the egress side still leave. Responses that arrive later
-are stale and counted as such. An abort with no test running does nothing.
+discarded, none is sent after the abort, and STATUS.aborted is set. Votes in
+flight are discarded too, so the DISAGREE counts stand as they were when the
+abort took effect. A response that is in decode at that edge is dropped as
+stale, and so is every later response of the test. Stimulus flits still
+queued in the block are discarded, so every stimulus flit that a core sees
+was presented on ``noc_tx`` before the abort. A queued status reply still
+leaves. An abort with no test running does nothing.
+
+A watchdog or hard-limit expiry ends the test in the same way, except that
+its own lane reports are sent.
 
 Fault reports
 -------------
@@ -559,9 +568,11 @@ MBIST_RESULT holds the fail bit of each macro, ``mbist_fail`` is their OR,
 ``mbist_done`` rises and ``noc_rx_stop`` falls. Both outputs stay until the
 next run starts, when they fall.
 
-A BIST run overwrites every memory. It clears STATUS.seeds_loaded and
-STATUS.signatures_loaded, so a start is rejected until seeds and signatures
-are written again.
+A BIST run overwrites every memory. STATUS.seeds_loaded and
+STATUS.signatures_loaded are cleared when the March run begins, after the
+ingress has drained, so a seed or signature written by a flit that followed
+the stop is cleared as well. A start is then rejected until seeds and
+signatures are written again.
 
 Reset
 -----
