@@ -1,0 +1,95 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PRECIOUS: build/stamps/%.sum
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 8
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+
+.PHONY: all synth floorplan place picture check early ci clean FORCE
+all: place
+
+# content stamps
+# each stage hangs on a stamp holding the hashes of its inputs, rewritten only
+# when a hash changes, so a new date alone reruns nothing.
+build/stamps/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+RTL := $(sort $(wildcard rtl/*.sv))
+INPUTS_synth := $(RTL) flow/config.mk constraints/flow.sdc
+ORFS_WORK := $(CURDIR)/build/synth/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/bitonto_itc/base
+
+synth: build/synth/bitonto_itc.v
+
+# the platform overwrites DONT_USE_CELLS, so the list is given here. DFFHQx4
+# has no scan twin, and ICG and SDFH stay usable.
+build/synth/bitonto_itc.v: build/stamps/synth.sum
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(ORFS_WORK)
+	time $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*' \
+	  $(ORFS_RESULTS)/1_2_yosys.v 2>&1 | tail -n 40
+	cp $(ORFS_WORK)/reports/asap7/bitonto_itc/base/synth_stat.txt build/synth/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# floorplan, pins, scan flops, taps and grid
+INPUTS_floorplan := build/synth/bitonto_itc.v constraints/flow.sdc \
+  flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/tapcells.tcl flow/pdn.tcl
+
+floorplan: build/floorplan/floorplan.odb
+
+build/stamps/floorplan.sum: build/synth/bitonto_itc.v
+
+build/floorplan/floorplan.odb: build/stamps/floorplan.sum
+	mkdir -p $(@D)
+	time $(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null
+	$(OPENROAD) -python flow/bumps.py $@ flow/bump_map.csv signoff/bitonto_itc.bumps.toml
+
+# placement and scan chains
+INPUTS_place := build/floorplan/floorplan.odb constraints/flow.sdc flow/setup.tcl flow/place.tcl flow/scan.tcl
+
+place: build/place/placed.odb build/place/timing_func.rpt build/place/timing_bist.rpt
+
+build/stamps/place.sum: build/floorplan/floorplan.odb
+
+build/place/placed.odb: build/stamps/place.sum
+	mkdir -p $(@D)
+	time $(OPENROAD) -log $(@D)/place.log flow/place.tcl > /dev/null
+
+# timing of the placed design in each mode
+INPUTS_timing_func := build/place/placed.odb constraints/func.sdc flow/setup.tcl flow/timing.tcl
+INPUTS_timing_bist := build/place/placed.odb constraints/bist.sdc flow/setup.tcl flow/timing.tcl
+
+build/stamps/timing_%.sum: build/place/placed.odb
+
+build/place/timing_%.rpt: build/stamps/timing_%.sum
+	MODE=$* $(OPENROAD) -log $(@D)/timing_$*.log flow/timing.tcl > /dev/null
+	head -n 16 $@
+
+# layout picture
+INPUTS_picture := build/place/placed.odb flow/picture.tcl
+
+picture: build/place/placed.png
+
+build/stamps/picture.sum: build/place/placed.odb
+
+build/place/placed.png: build/stamps/picture.sum
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -gui -exit -log $(@D)/picture.log flow/picture.tcl > /dev/null
+
+# checks of the placed design against the floorplan and scan targets
+check: build/place/placed.odb
+	$(OPENROAD) -python tests/floorplan_check.py build/floorplan/floorplan.odb build/place/placed.odb
+
+early: build/place/placed.odb
+	signoff run signoff/bitonto_itc.toml --early build/place/placed.odb
+
+ci: check early
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,277 @@
+BITONTO-ITC floorplan
+=====================
+
+BITONTO-ITC is one flat ASAP7 block, ``bitonto_itc``. The floorplan follows
+the vote path: the lane buffers stand in two columns whose pin edges face a
+central spine, where the voter, the compactor and the read side of the
+realign unit are placed, and the NoC port and the fault sideband enter from
+the south. Every size below is computed by the floorplan script from the
+synthesized netlist and the LANES value found in it, so a new synthesis or
+another LANES gives a new floorplan by the same rules. The figures are those
+of LANES = 7 at the current synthesis unless a table says otherwise.
+
+Sizes
+-----
+
+The core holds the standard cells and the macros at 48% utilization, as a
+1.6:1 rectangle with the long side north to south. The cell area is the
+synthesized area with every flop counted at the area of its scan twin
+(SDFH), which replaces it in the floorplan step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - count
+     - um2
+   * - lane buffer, fakeram7_64x256 (33.25 x 46.80 um)
+     - 7
+     - 10,892.7
+   * - seed store, fakeram_256x128 (16.72 x 84.00 um)
+     - 2
+     - 2,809.0
+   * - expected signatures, fakeram_256x64 (16.72 x 42.00 um)
+     - 1
+     - 702.2
+   * - standard cells at synthesis
+     - 45,356
+     - 6,229.1
+   * - the same with 7,760 flops as SDFH
+     - 45,356
+     - 6,797.6
+   * - core at 48%
+     -
+     - 44,170
+
+The core width is the square root of the core area over 1.6, rounded up to
+0.432 um, and the height is 1.6 times that, rounded up to 2.16 um. These are
+the common multiples of the site, the row and the M4 and M5 track pitches, so
+macros placed from the core corner have their pins on tracks. This gives a
+core of 166.320 x 267.840 um at 47.6% utilization. The floorplan check
+accepts 48% within one point.
+
+The die keeps the 1.6:1 shape with at least 2 um around the core. Its
+height is then matched to the bump rows (see Bumps): the north edge may lie
+at most 25 um, half the bump pitch, beyond the centres of the last row,
+because that is the farthest any point between two rows lies from a row.
+Otherwise the die is raised until the 16 um pads of the next row fit. At
+LANES = 7 the core plus margins needs 272.5 um, 47.5 um beyond the row at
+225 um, so the die is raised to 283 um and is 176.875 x 283 um. The core is
+centred in it at (5.184, 6.480) um. At LANES = 9 the die would end 25.2 um
+beyond the row at 275 um and is raised to 333 um in the same way.
+
+.. list-table:: Floorplan for each legal LANES, from the synthesis of each
+   :header-rows: 1
+
+   * - LANES
+     - standard cells
+     - cell area (um2, scan)
+     - core (um)
+     - die (um)
+     - west column (um)
+     - east column (um)
+     - south band (um)
+     - spine (um)
+     - bump sites
+   * - 5
+     - 37,737
+     - 5,515
+     - 148.2 x 237.6
+     - 152.2 x 243.5
+     - 3 lane buffers, 140.4
+     - 2 and signatures, 135.6
+     - 97.2
+     - 49.0
+     - 15
+   * - 7
+     - 45,356
+     - 6,798
+     - 166.3 x 267.8
+     - 176.9 x 283.0
+     - 4 lane buffers, 187.2
+     - 3 and signatures, 182.4
+     - 80.6
+     - 67.1
+     - 18
+   * - 9
+     - 57,179
+     - 8,368
+     - 183.6 x 293.8
+     - 208.1 x 333.0
+     - 5 lane buffers, 234.0
+     - 4 and signatures, 229.2
+     - 59.8
+     - 55.0
+     - 28
+
+Macros
+------
+
+The macro script finds the macros by master name and orders each kind by
+the index in its hierarchical name (``lane[j]``, ``bank[k]``). All macro
+pins are on one edge, in M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - macros, north to south
+     - orientation
+     - x
+   * - seed-store strip
+     - bank 1, bank 0
+     - MY, pins east
+     - flush with the west core edge
+   * - west lane column
+     - lanes 0 to ceil(LANES/2) - 1
+     - MY, pins east
+     - 16 um east of the seed stores
+   * - east lane column
+     - the other lanes, then the signature memory
+     - R0, pins west
+     - west of the ingress strip, or flush with the east core edge
+
+Every column hangs from the north core edge and the macros in it abut, so
+the south band takes the height left under the taller column. The 16 um
+channel between the seed stores and the west column is the narrowest in
+which rows still get taps, and it carries the seed-store logic. The spine is
+nominally 55 um. The width left east of the east column becomes an ingress
+strip when it is at least 16 um. Otherwise the east column is placed flush
+with the core edge and the spine takes the difference, which gives 67.1 um
+at LANES = 7 and 49.0 um at LANES = 5. Every read bus then runs at most the
+spine width plus a column height to the voter.
+
+Rows are cut 2 um around each macro. A gap under 14 um between a macro and
+another macro or the core edge would hold rows too short for taps, so the
+script places a hard placement blockage over any such gap. The stacks abut,
+so none is needed at LANES = 7.
+
+Pins
+----
+
+The 585 ports of the NoC and the fault sideband are on the south edge, on
+M5, at 0.24 um (five M5 tracks), in three groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - x (um)
+   * - noc_tx, from the south-west corner
+     - noc_tx_valid, noc_tx_hdr, noc_tx_data, noc_tx_stop (284)
+     - 2.0 to 69.9
+   * - fault, at the centre
+     - fault_valid, fault_kind, fault_core, fault_pattern (17)
+     - 86.4 to 90.3
+   * - noc_rx, to the south-east corner
+     - noc_rx_stop, noc_rx_valid, noc_rx_hdr, noc_rx_data (284)
+     - 106.7 to 174.6
+
+The egress pins lie under the decompressor in the south-west. The ingress
+pins start near the spine's south entry (the spine is centred at 104.7 um),
+so the write data runs north into the spine from the ingress registers. The
+sequencer and mbist sit between both groups beside the fault pins.
+
+The west edge carries 39 ports on M4. Each chain's scan_in and scan_out sit
+together, one pair in each sixteenth of the core height, and clk, rst_n,
+scan_mode, scan_en and the mbist ports sit together between the second and
+third pairs, at about 30 to 36 um above the core's south edge.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch of a rail (um)
+   * - M1, M2
+     - followpins on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, also joining the macros' M4 supply pins
+     - 0.12
+     - 10.8
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 10.8
+   * - M7
+     - vertical straps above the M5 straps, with via stacks down to M5
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal straps, power only
+     - 2.0
+     - 6.0
+   * - M9
+     - vertical straps, power only
+     - 2.0
+     - 6.0
+
+The kit caps M8 and M9 at 2.0 um wide with 1.0 um spacing, so with VDD and
+VSS alternating at a 3 um pitch each rail takes a third of each layer, the
+most the rules allow. Both layers extend to the die edge, so every 16 um
+bump pad covers at least two straps of its own net. The M6 to M7 and M8 to
+M9 connections are given cut pitches of 0.078 and 0.114 um, because the
+default via arrays break the cut spacing of the DRC deck.
+
+The straps on M5 to M7 take few tracks over the spine, where the read buses
+cross. Counting the strap pair and one spacing on each side, M5 loses 9 of
+its 225 tracks in every 10.8 um (4%), M6 loses 13 of 169 (8%) and M7 loses
+22 of 169 (13%), so more than 80% of each layer is left to signals.
+
+The static drop limit is 3% per rail at 1.25 times the peak power, which is
+15.1 mV at the measured peak. The split below is a strap model at a uniform
+load of 100 mW over the core, with the layer resistances of the platform's
+parasitics and an M8 and M9 sheet of 0.34 to 0.40 ohm per square. It is an
+estimate, to be replaced by the first sign-off IR run at the drain window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - plan's split (mV)
+     - estimate at 100 mW (mV)
+   * - bump pad to M7 (M8 and M9 sheet, M7 between M8 straps)
+     - 7
+     - 4.2
+   * - M7 to M5 (M6 between M7 straps, M5 between M6 straps)
+     - 5
+     - 2.9
+   * - M5 to the cells (via stacks, M2 and M1 between M5 straps)
+     - 3
+     - 1.8
+
+The drop scales with the load, so this grid meets 15.1 mV up to a peak
+power of about 170 mW. The north band above the last bump row and the east
+band beyond the last bump column (52 um) carry the worst drop, and the
+seed-store strip and the lane-buffer columns carry the densest load.
+
+Bumps
+-----
+
+VDD and VSS C4 bumps lie on a 50 um checkerboard with centres at
+(25 + 50i, 25 + 50j) um from the die's lower-left corner, VDD where i + j is
+even. A site is used when its 16 um pad lies inside the die. The 176.875 x
+283 um die holds three columns and six rows, 18 sites and 9 for each rail.
+The bump script writes the map from the die of the floorplan database, and
+the sign-off feed points of each bump on the M9 straps of its own net under
+its pad, three along each strap at 6 um spacing.
+
+Scan
+----
+
+After the floorplan every DFFHQN flop is replaced by the SDFH of the same
+drive and threshold voltage, with SE on scan_en. The two reset synchronizer
+flops have asynchronous resets and stay as they are. After a first global
+placement the flops are cut by height into 16 bands of equal count. Each
+band becomes a chain that runs east along the lower half of the band and
+back west along the upper half, so its ends lie at the west edge next to its
+own scan_in and scan_out pins. Chains differ in length by at most one flop,
+and SDFH has only QN, so every chain inverts at each stage.

@@ -1,0 +1,30 @@
+source flow/setup.tcl
+
+read_db build/floorplan/floorplan.odb
+read_sdc constraints/flow.sdc
+source $platform/setRC.tcl
+
+# layers and cells for repair
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}]
+
+# placement for the chains
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+
+source flow/scan.tcl
+stitch_scan_chains 16
+
+# timed placement
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+
+file mkdir build/place
+write_db build/place/placed.odb
