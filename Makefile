@@ -89,7 +89,20 @@ check: build/place/placed.odb
 early: build/place/placed.odb
 	signoff run signoff/bitonto_itc.toml --early build/place/placed.odb
 
-ci: check early
+# reference model and its generated cases
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+	tests/model/check_generated.sh
+
+# protocol models, outside CI
+model:
+	bash protocol/run.sh
+
+# lock, design and bench on the RTL, and the mutants of the bench
+function:
+	signoff run signoff/bitonto_itc.toml --only lock,design,bench,mutants
+
+ci: model-test function check early
 
 clean:
 	rm -rf build/*

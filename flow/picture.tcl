@@ -14,4 +14,5 @@ gui::set_display_controls "Misc/Scale bar" visible true
 foreach layer {M5 M6 M7 M8 M9} {
   gui::set_display_controls "Layers/$layer" visible false
 }
-save_image -area $area -width 700 build/place/placed.png
+# the viewer leaves out cells narrower than a pixel, so the picture is drawn wide
+save_image -area $area -width 1400 build/place/placed.png

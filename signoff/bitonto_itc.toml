@@ -1,4 +1,4 @@
-include = "signoff/bitonto_itc.limits.toml"
+include = ["signoff/bitonto_itc.limits.toml", "signoff/bitonto_itc.bumps.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,65 @@
+# BITONTO-ITC
+
+BITONTO-ITC is the in-field scan test controller of a 64-core stream DSP
+array. While applications run, it tests idle DSP cores in groups of LANES
+(9): it expands stored seeds through a 128-bit LFSR and phase shifter into
+scan stimulus, multicasts it over the network-on-chip to every core of the
+group, majority-votes the returning responses slice by slice, counts each
+core's disagreements and checks a signature of the voted responses. A core
+that disagrees with its peers, times out or breaks the slice order is
+reported on the fault sideband.
+
+It is one flat ASAP7 block, `bitonto_itc`, clocked at 1.06 GHz (943 ps),
+with LANES + 3 SRAM macros. The RTL is SystemVerilog, synthesis is
+OpenROAD-flow-scripts, and the floorplan, pins, power grid, scan and
+placement are the project's own OpenROAD stages.
+
+![placed layout](runs/r02_placed_lanes7.png)
+
+## Targets and results
+
+Each figure names the run that made it (runs/) and the commit it ran on.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | placed setup WNS +60.9 ps at SS (LANES 7, ideal clocks) | r02 |
+| clock, shift | 10 ns | not yet timed | |
+| NoC port budget | 613 ps in and out | held in the SDC; signoff early passes | r02 |
+| fault sideband budget | 425 ps out | held in the SDC; signoff early passes | r02 |
+| sustained vote rate | one slice every LANES cycles | 7.000 cycles a slice at LANES 7 | bench |
+| backlog drain | one slice a cycle | 1.000 cycle a slice | bench |
+| SLVT share | at most 35% of cells | 22.5% at synthesis (LANES 7) | r02 |
+| utilization | 48% at the floorplan | 47.6% (LANES 7) | r02 |
+| cells | about 52,000 | 57,191 at LANES 9, first synthesis | r01 |
+| static IR drop | 3% per rail at 1.25 times the peak | not yet run | |
+| DRC, LVS, routing | clean | not yet run | |
+
+The design is **not signed off**. Routing, the clock tree, the full sign-off
+run and the IR analysis have not been run yet. What is open is listed in
+signoff/pending and tb/pending.
+
+## Use
+
+The tools are those of the ASAP7 flow on this machine: Yosys with
+read_slang, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator,
+Icarus Verilog, Python 3 with pytest, and the sign-off command `signoff`,
+which the project needs and does not contain. `rumur` (Debian package) runs
+the protocol models.
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the test command: model tests and generated cases, `signoff run --only lock,design,bench,mutants`, synthesis, floorplan and placement, the floorplan check and `signoff run --early` on the placed database |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under build/ |
+| `make model` | the two Murphi protocol models (outside CI) |
+| `make picture` | the layout picture of the placed database |
+
+Every stage reruns only when the content of its inputs changes.
+
+## Documents
+
+- doc/plan.rst: the plan, with the units, pipeline, clocking and budgets
+- doc/interface.rst: ports, packets, registers and behaviour, the specification for verification
+- doc/floorplan.rst: floorplan, pins, grid, bumps and scan, with their derivations
+- doc/design_review.rst: the review findings and the test or run that covers each
+- doc/model.rst, doc/testbench.rst, doc/protocol_models.rst: verification
+- runs/: the run table and a record of each run that decided something
