@@ -12,7 +12,7 @@ register at its pin.
 
 The block has one clock (``clk``). All timing below counts rising edges of
 ``clk``. LANES is the number of cores in a test group and is fixed at build
-time (``LANES = 7``).
+time (``LANES = 9``).
 
 Ports
 -----

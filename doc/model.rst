@@ -212,7 +212,7 @@ results.
      - tag
      - SEED_BASE
      - SIGNATURE_BASE
-     - LANE_CORE 0 to 6
+     - LANE_CORE 0 to 8
    * - ``basic``
      - 8
      - 6
@@ -221,7 +221,7 @@ results.
      - 1
      - 16
      - 8
-     - 12, 3, 40, 7, 21, 33, 50
+     - 12, 3, 40, 7, 21, 33, 50, 26, 58
    * - ``faults``
      - 8
      - 12
@@ -230,7 +230,7 @@ results.
      - 2
      - 505
      - 250
-     - 5, 60, 17, 44, 9, 28, 63
+     - 5, 60, 17, 44, 9, 28, 63, 36, 2
    * - ``workload``
      - 16
      - 19
@@ -239,7 +239,7 @@ results.
      - 3
      - 100
      - 40
-     - 12, 3, 40, 7, 21, 33, 50
+     - 12, 3, 40, 7, 21, 33, 50, 26, 58
 
 ``basic`` and ``workload`` are healthy groups and expect no report. The
 ``workload`` case sends 320 stimulus slices. The ``faults`` case wraps both
@@ -259,22 +259,22 @@ lane ends exactly on the threshold and is not reported.
      - patterns changed
    * - single core, lane 1
      - 60
-     - 108
-     - 7
+     - 146
+     - 2
      - 1
-     - 0, 2, 3, 4, 5, 7, 9, 10
+     - 2, 4, 5, 6, 8, 9, 10, 11
    * - single core, lane 4
      - 9
-     - 51
-     - 4
+     - 41
      - 1
-     - 0, 2, 4, 5, 6, 7
+     - 1
+     - 0, 3, 5, 6, 7, 9
    * - common
-     - all seven
-     - 136
-     - 4
+     - all nine
+     - 50
      - 0
-     - 7, 8, 11
+     - 1
+     - 2, 4, 8, 10
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +282,9 @@ lane ends exactly on the threshold and is not reported.
    * - expected result of ``faults``
      - value
    * - fault reports
-     - 0x003c09 (kind 0, core 60, pattern 9), 0x010007, 0x010008, 0x01000b
-   * - DISAGREE 0 to 6
-     - 0, 8, 0, 0, 6, 0, 0
+     - 0x003c0a (kind 0, core 60, pattern 10), 0x010002, 0x010004, 0x010008, 0x01000a
+   * - DISAGREE 0 to 8
+     - 0, 8, 0, 0, 6, 0, 0, 0, 0
    * - STATUS & 0x0C02
      - 0x0C02
 

@@ -17,9 +17,9 @@ ports, registers and packet formats are specified in the BITONTO-ITC
 interface document. The floorplan, pin placement, power grid and bump map are
 derived in the BITONTO-ITC floorplan document.
 
-LANES is the top's only parameter. It is 7, the odd value from 5 to 9 whose
-cell count at the first synthesis lies nearest 52,000 (see the run table in
-runs/).
+LANES is the top's only parameter. It is 9, the odd value from 5 to 9 whose
+cell count at the first synthesis lies nearest 52,000 (57,191 cells, against
+44,424 at 7 and 37,745 at 5, run r01).
 
 Operation
 ---------
@@ -200,7 +200,7 @@ Memories
      - 16.72 x 42.00
      - 256 x 64
 
-At LANES = 7 the macros cover 7 x 1,556.1 + 2 x 1,404.5 + 702.2 = 14,404 um2.
+At LANES = 9 the macros cover 9 x 1,556.1 + 2 x 1,404.5 + 702.2 = 17,516 um2.
 All macro pins are on the left edge in M4, and M1 to M4 are blocked over each
 macro, so signals cross the macros on M5 to M7. The kit's Liberty views are
 typical only, with 218 ps clock to output (240 ps with the 10% derate) and

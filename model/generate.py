@@ -104,12 +104,12 @@ def build_case(setup, generator_seed, faulty_lanes=None):
 
 
 CASES = {
-    "basic": (Setup(lane_cores=(12, 3, 40, 7, 21, 33, 50), length=8, patterns=6, threshold=0,
+    "basic": (Setup(lane_cores=(12, 3, 40, 7, 21, 33, 50, 26, 58), length=8, patterns=6, threshold=0,
                     group=3, tag=1, seed_base=16, signature_base=8), 0x0B17, None),
     # threshold of the faults case is replaced by the count of its second faulty lane
-    "faults": (Setup(lane_cores=(5, 60, 17, 44, 9, 28, 63), length=8, patterns=12, threshold=0,
+    "faults": (Setup(lane_cores=(5, 60, 17, 44, 9, 28, 63, 36, 2), length=8, patterns=12, threshold=0,
                      group=9, tag=2, seed_base=505, signature_base=250), 0xFA17, (1, 4)),
-    "workload": (Setup(lane_cores=(12, 3, 40, 7, 21, 33, 50), length=16, patterns=19, threshold=0,
+    "workload": (Setup(lane_cores=(12, 3, 40, 7, 21, 33, 50, 26, 58), length=16, patterns=19, threshold=0,
                        group=14, tag=3, seed_base=100, signature_base=40), 0x3E11, None),
 }
 

@@ -1,5 +1,5 @@
 module bitonto_itc #(
-  parameter int LANES = 7
+  parameter int LANES = 9
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -95,7 +95,7 @@ module noc_egress (
   always_ff @(posedge clk) begin
     if (start) begin
       sent_count <= '0;
-    end else if (pop && slot_hdr[head][25] && !discard[head]) begin
+    end else if (pop && slot_hdr[head][25] && !discard[head] && !flush) begin
       sent_count <= sent_count + 10'd1;
     end
   end
@@ -108,7 +108,7 @@ module noc_egress (
     if (rst) begin
       noc_tx_valid <= 1'b0;
     end else begin
-      noc_tx_valid <= pop && !discard[head];
+      noc_tx_valid <= pop && !discard[head] && !(flush && slot_hdr[head][25]);
     end
   end
 

@@ -197,10 +197,8 @@ module voter #(
     for (int lane = 0; lane < LANES; lane++) begin
       if (rst || clear_counts) begin
         count[lane] <= '0;
-      end else if (raised[lane][24]) begin
-        count[lane] <= '1;
-      end else begin
-        count[lane] <= raised[lane][23:0];
+      end else if (sum_valid) begin
+        count[lane] <= raised[lane][24] ? '1 : raised[lane][23:0];
       end
     end
     count_pattern <= sum_pattern;

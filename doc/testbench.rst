@@ -1,0 +1,278 @@
+BITONTO-ITC testbench
+=====================
+
+The testbench ``bitonto_itc_tb`` checks the block at its ports against the
+BITONTO-ITC interface specification. It instantiates ``bitonto_itc`` as
+``dut`` at its default LANES and surrounds it with models of the core test
+wrappers, the neighbor router and the control processor. The expected
+stimulus, fault reports, disagreement counts and result bits come from the
+case files that the reference model writes (``tests/cases/basic``,
+``faults`` and ``workload``). Every other expectation is derived in the bench
+from the specification. A run is selected with ``+test=NAME``, and the clock
+period is taken from ``+period_ns`` (0.943 when absent). The last line of a
+passing run is ``BENCH PASS``. The first failed check prints ``BENCH FAIL``
+with its reason and ends the run through ``$fatal``.
+
+Structure
+---------
+
+Every model acts on the falling edge of ``clk``. It samples the outputs that
+the block registered at the rising edge before and drives the inputs that the
+block samples at the next rising edge, so no model races the design. A cycle
+is the clock period that begins at a rising edge, and a flit is said to be in
+cycle c when it is on the port during that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - part
+     - function
+   * - clock and reset
+     - ``rst_n`` is low from time 0 and is asserted and released 0.3 of a
+       period after a rising edge, so that it is asynchronous to the clock.
+       One run also gives it a pulse shorter than a cycle.
+   * - core wrappers
+     - The LANES cores of the group and one core outside it follow the core
+       model of the BITONTO-ITC reference model (section Core model),
+       including the faults listed in the case. A core takes one stimulus
+       flit per cycle, 4 cycles after the flit left the block, and its
+       response becomes ready 12 cycles later with the stimulus tag and
+       index. The round trip is therefore at least 16 cycles.
+   * - router
+     - It multicasts each stimulus flit into the input queue of every core
+       of the group, and delivers ready responses to the block at one flit a
+       cycle, oldest slice first. Lanes of one slice go in lane order, in
+       rotation, in reverse or at random. It sends at most two flits after it
+       sees ``noc_rx_stop``. It raises ``noc_tx_stop`` when a core's input
+       queue has two free places left. A run can also stall a core, hold a
+       lane's responses, stop at random or freeze all delivery.
+   * - control processor
+     - It sends register writes, register reads and raw flits from a command
+       queue. It has priority over responses and keeps one read outstanding.
+       A register model predicts the value of every readable address when
+       the read is sent, from the writes before it and from the bench's own
+       view of the test.
+   * - checkers
+     - They watch both directions of the NoC port, the fault sideband and
+       the BIST outputs in every cycle, and read the registers at the end of
+       every test.
+
+The bench classifies each response it delivers in the order of the interface
+specification (section Responses and realignment). It tracks each lane's next
+slice and the slices voted, and from them the stale, outside and protocol
+counts, the protocol-error reports and the slice that a timeout concerns. The
+register model then holds the values that the block must return. To keep
+these predictions exact, the bench delivers no response within a few cycles
+of a start, an abort, a timeout, a BIST start or a reset. It also surrounds an
+injected faulty flit with four idle cycles on each side.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - rule
+   * - reset
+     - From the first edge after ``rst_n`` falls to the second edge at which
+       it is high, ``noc_rx_stop`` is 1 and ``noc_tx_valid``, ``fault_valid``,
+       ``mbist_done`` and ``mbist_fail`` are 0. ``noc_rx_stop`` is 0 after
+       the third edge. Flits sampled in reset must have no effect.
+   * - egress flow control
+     - No flit in cycle c when ``noc_tx_stop`` was 1 in cycle c-2. The router
+       queues would overflow otherwise, which is checked too.
+   * - stimulus
+     - Flits arrive in order, each with kind 4, core 0, the GROUP register,
+       the test's tag, index n mod 1024 and the last bit of the last slice of
+       each loading window. The payload must equal the case's stimulus. No
+       flit beyond (P+1)L is allowed. Flit n must not leave before slice n-64
+       has been completed at the port. No stimulus may leave outside a test,
+       from the third cycle after an abort write, or after a timeout.
+   * - status packets
+     - Exactly one per accepted read, with kind 3, the read's core and
+       address and no other header field. Bits 255:64 are 0 and the value is
+       that of the register model. At most four stimulus flits may leave
+       between the read's decode and its reply.
+   * - fault reports
+     - Only inside a test and before the third cycle after an abort write.
+       ``fault_core`` must be a lane's core (0 for kind 1) and
+       ``fault_pattern`` below P or 255. A lane is reported once per kind and
+       a pattern once per signature. The reports of a test must form exactly
+       the expected multiset.
+   * - noc_rx_stop and BIST
+     - ``noc_rx_stop`` is 0 outside reset and BIST. It is 1 from the fourth
+       cycle after ``mbist_start`` rises until ``mbist_done`` rises.
+       ``mbist_done`` falls when a run starts and stays 1 after it ends.
+       ``mbist_fail`` stays 0, and a run takes at least 2,560 cycles.
+   * - end of test
+     - The fault reports, DISAGREE of every lane, STALE_COUNT, OUTSIDE_COUNT,
+       PROTOCOL_COUNT, all 16 bits of STATUS and CONTROL are compared.
+   * - lane count
+     - Every run first reads LANE_COUNT and fails unless it equals the bench's
+       LANES.
+
+Runs
+----
+
+The eight runs together take about 30,000 cycles, which is under a second of
+Verilator time on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - run
+     - content
+     - design review
+   * - workload
+     - The workload case under sustained traffic. Lane 3 is held from
+       stimulus flit 150 until 64 slices are unvoted and every other lane has
+       delivered them all. It is then released, and its backlog drains while
+       stimulus streams. Prints the figures below.
+     - DR1
+   * - faults
+     - The faults case. Next, three wrappers return inverted slices, so four
+       lanes outvote three on every bit. This is followed by a register write
+       that must leave the counts alone, and by an abort at each of 0 to 12
+       cycles after the first counted vote. Last come a start and abort in
+       one write inside window 0, and an abort with no test running.
+     - 
+   * - stalls
+     - The faults case with random core stalls, lane holds, ``noc_tx_stop``
+       pulses, random lane order and seed and signature bases that wrap.
+       Then ``noc_tx_stop`` is held for 700 cycles against a WATCHDOG of 256,
+       which must not expire. Last, a core stops taking stimulus, the router
+       holds ``noc_tx_stop`` for good, and HARD_LIMIT (1,000) must end the
+       test and report that lane.
+     - DR7, DR11
+   * - config
+     - Reset values, register widths, read-only and unmapped addresses. Then
+       the start rules (empty stores, signatures only, LENGTH 3, start with
+       abort) and a LENGTH 4 test aborted once its 8 flits are out. A basic
+       test follows, with the stores of pattern 0 written last and the start
+       in the very next cycle. During it come a read amid the opening burst,
+       a second start, writes to a seed, a signature and every test register,
+       and a second read before the first reply. Last, a reply is held by
+       ``noc_tx_stop`` while another read arrives.
+     - DR3, DR13
+   * - reset
+     - A reset in mid-traffic while writes arrive in every cycle of the
+       reset, and a read in the first cycle after ``noc_rx_stop`` falls. The
+       stale responses are counted. A start is rejected until one seed and
+       one signature are written, and the next test uses the memories kept
+       through reset and a new tag while old flits still arrive. Last comes a
+       reset pulse shorter than a cycle.
+     - DR7, DR12
+   * - errors
+     - A silent lane, every lane silent, a duplicate flit and a flit of kind
+       6, and a missing flit. Then a flit for a slice not sent yet and one
+       with index 1000, a core outside the group with a stale flit, two lanes
+       holding one core number, and ingress flits of kinds 0, 3, 4, 6 and 7.
+       Unused header fields and idle cycles carry random values.
+     - 
+   * - mbist
+     - A passing run with register writes streaming until two flits after
+       ``noc_rx_stop``. BIST between loading and start, with a second rising
+       edge of ``mbist_start`` that must not change the run time. BIST in
+       mid-test, then a reset.
+     - DR5
+   * - order
+     - The faults case three times, with lanes delivered in rotating,
+       reversed and random order and per-lane delays. A lane buffer thus
+       sees a write and a read of one address in consecutive cycles, with
+       the completing lane changing from slice to slice.
+     - DR2
+
+Figures
+-------
+
+The workload run prints these figures. The bench cannot see votes, but each
+vote made while the window holds 64 unvoted slices releases exactly one
+stimulus flit. The figures are therefore measured on the stimulus flits at
+the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 52 16
+
+   * - figure
+     - measured as
+     - required
+   * - ``lanes``
+     - LANES of the bench
+     - 
+   * - ``sustained_cycles_per_slice``
+     - cycles from stimulus flit 80 to 144, divided by 64
+     - LANES
+   * - ``drain_cycles_per_slice``
+     - cycles from the first to the 64th stimulus flit released by the
+       drain, divided by 63
+     - at most 1.0
+   * - ``drain_start_ns``, ``drain_end_ns``
+     - times of those two flits at the port, the window of the peak workload
+       for power and IR drop
+     - 
+
+Readings of the specification
+-----------------------------
+
+The bench reads these points of the interface specification as follows.
+
+- A write on the port in cycle c takes effect at the end of cycle c+2
+  (section Register access). After an abort written in cycle c, no stimulus
+  flit or fault report may appear from cycle c+3 on. A vote in flight at
+  that edge must not reach DISAGREE.
+- The latency from ``mbist_start`` to the abort and to ``noc_rx_stop`` is
+  not given. The bench allows 4 cycles for ``noc_rx_stop`` and 5 cycles for
+  the last stimulus flit and report. ``noc_rx_stop`` may fall one cycle
+  before ``mbist_done`` rises.
+- After a watchdog or hard-limit expiry, no stimulus flit may leave, since
+  the test ends as by an abort. The first timeout report must come between
+  2 cycles before and 20 cycles after the limit has passed. The limit is
+  counted from the later of the last completing response at the port and
+  the oldest slice's stimulus flit.
+- A reply leaves before waiting stimulus, but flits already in the egress
+  queue and pin register may go first. The bench allows four.
+- A read is dropped while the previous reply has not yet appeared on
+  ``noc_tx``, including a reply held there by ``noc_tx_stop``.
+- A register write sets only the register's own width, and higher payload
+  bits are ignored.
+- Unused header fields, payload bits above 127 and the port in idle cycles
+  may carry any value and must be ignored.
+- The pattern of a protocol error is that of the oldest unvoted slice once
+  every earlier flit has been processed.
+- The core outside the group receives the group's stimulus from the router
+  and answers it.
+
+Not checked
+-----------
+
+- A BIST run that finds a faulty macro (``mbist_fail``, MBIST_RESULT fail
+  bits), since the bench cannot reach inside the block.
+- Saturation of the 16-bit drop counters and the 24-bit disagreement
+  counters, and slice numbers that wrap at 1024.
+- Scan shift, ``scan_mode`` and ``scan_out``.
+- LANES of 5 and 7. The bench runs at the design's LANES of 9.
+- A CONTROL write that changes the tag bits without a start.
+- Unknown values on outputs, when the bench runs in a two-state simulator.
+
+Building and running
+--------------------
+
+The bench builds with the RTL, the SRAM models and a run-time model of the
+kit's ICGx1 cell that stays outside the repository::
+
+    verilator --binary --timing -j 4 --top-module bitonto_itc_tb \
+      icg_model.v rtl/*.sv rtl/models/*.sv tb/bitonto_itc_tb.sv
+    obj_dir/Vbitonto_itc_tb +test=workload +period_ns=0.943
+
+Runs start from the project's root, where the case files are found. A run
+with ``+seed=N`` changes the random stalls of the stalls run.
+
+The router queues are declared over a power of two of core slots. With the
+ten slots of LANES = 9 (the group and one core outside it), Verilator 5.046
+popped an empty copy of the queue, so every response left with a zero
+header.
