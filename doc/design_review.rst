@@ -7,7 +7,8 @@ the floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. Each finding below was shown with a
 failing case. A second reading of the plan added DR11 to DR13. The status
 column says whether the covering test or run exists and passes on the design
-as it stands.
+as it stands (bench runs in ``signoff run --only lock,design,bench``), or is
+planned and not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ as it stands.
        requirement of the interface. The bench router arbitrates that way
        with a round trip of at least 16 cycles.
      - bench run ``test=workload``, figure drain_cycles_per_slice at most 1.0
-     - planned
+     - passes
    * - DR2
      - A repeater register added to the write-data path only. Lane 5 writes
        slice s at cycle t and lane 6 completes s at t+1, so lane buffer 5
@@ -37,8 +38,8 @@ as it stands.
      - medium
      - The depth from I1 to the lane-buffer pins is one stage, and write
        data, address, enables, read issue and bypass travel in it together.
-     - realign pipeline model; bench run ``test=order``
-     - planned
+     - realign pipeline model (``make model``); bench run ``test=order``
+     - passes
    * - DR3
      - Seed 510 written and start written in the next cycle. The write takes
        a deeper path than start to prefetch and meets the first prefetch of
@@ -47,7 +48,7 @@ as it stands.
      - Register writes and start travel one pipeline in order, and start
        takes effect at the same edge as a memory write.
      - bench run ``test=config``
-     - planned
+     - passes
    * - DR4
      - LANES chosen after synthesis as 5 or 9. A west column of four lane
        buffers is 16 um too tall at LANES 5, and the east column 66 um too
@@ -66,7 +67,7 @@ as it stands.
        BIST clears the stores-loaded status, and start is rejected until
        the stores are written again.
      - bench run ``test=mbist``
-     - planned
+     - passes
    * - DR6
      - Configuration bank clock-gated by its write strobe and reset
        synchronously. The strobe is low in reset, the gate stays shut and
@@ -87,7 +88,7 @@ as it stands.
        dropped and counted. Watchdog paused while ``noc_tx_stop`` is 1. A
        slice that no lane delivered sets one status bit.
      - bench runs ``test=reset`` and ``test=stalls``
-     - planned
+     - passes
    * - DR8
      - The BIST select held at 0 in func and 1 in bist, so the select
        switching at speed to the wrapper multiplexers is timed in neither
@@ -123,7 +124,7 @@ as it stands.
      - A hard limit that stop does not pause ends the test and reports
        every lane that has not delivered the oldest slice.
      - bench run ``test=stalls``
-     - planned
+     - passes
    * - DR12
      - A reset of the block alone returns the tag to its initial value.
        Old responses of the reset test then match the next test's tag, core
@@ -134,7 +135,7 @@ as it stands.
        keeps its state through the block's reset, chooses a tag that no
        outstanding response can carry.
      - bench run ``test=reset``
-     - planned
+     - passes
    * - DR13
      - The group and length registers are rewritten during a test. Responses
        of the old lane core are then dropped as outside the group, a healthy
@@ -144,4 +145,4 @@ as it stands.
      - Writes to every test register, the seeds and the signatures are
        rejected and flagged during a test, and so is a second start.
      - bench run ``test=config``
-     - planned
+     - passes
