@@ -87,7 +87,7 @@ check: build/place/placed.odb
 	$(OPENROAD) -python tests/floorplan_check.py build/floorplan/floorplan.odb build/place/placed.odb
 
 early: build/place/placed.odb
-	signoff run signoff/bitonto_itc.toml --early build/place/placed.odb
+	signoff run signoff/bitonto_itc.toml --early build/place/placed.odb -j $(THREADS)
 
 # reference model and its generated cases
 model-test:
@@ -98,9 +98,9 @@ model-test:
 model:
 	bash protocol/run.sh
 
-# lock, design and bench on the RTL, and the mutants of the bench
+# lock, design, bench, coverage and mutants on the RTL
 function:
-	signoff run signoff/bitonto_itc.toml --only lock,design,bench,mutants
+	signoff run signoff/bitonto_itc.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 ci: model-test function check early
 
