@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS in func (bist gave
+the same figures), in ps. Runs before the clock tree use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LANES
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - 5, 7, 9
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 7,285 at LANES 9
+     - r01_lanes.rst
+   * - r02
+     - 7
+     - detailed placement
+     - +60.9
+     - 0
+     - -9.5
+     - 0.37% (placer estimate)
+     - not run
+     - 6,798 with scan
+     - r02_place_lanes7.rst
+   * - r03
+     - 9
+     - detailed placement
+     - +70.3
+     - 0
+     - -7.9
+     - 0.36% (placer estimate)
+     - not run
+     - 8,368 with scan
+     - r03_place_lanes9.rst
