@@ -102,7 +102,11 @@ model:
 function:
 	signoff run signoff/bitonto_itc.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-ci: model-test function check early
+# the committed bump map and feed points must be the ones that the floorplan writes
+bumps-check: build/floorplan/floorplan.odb
+	git diff --exit-code flow/bump_map.csv signoff/bitonto_itc.bumps.toml
+
+ci: model-test function check bumps-check early
 
 clean:
 	rm -rf build/*
