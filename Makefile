@@ -91,7 +91,7 @@ early: build/place/placed.odb
 
 # reference model and its generated cases
 model-test:
-	$(PYTHON) -m pytest -q tests/model
+	python3 -m pytest -q tests/model
 	tests/model/check_generated.sh
 
 # protocol models, outside CI
