@@ -568,6 +568,12 @@ MBIST_RESULT holds the fail bit of each macro, ``mbist_fail`` is their OR,
 ``mbist_done`` rises and ``noc_rx_stop`` falls. Both outputs stay until the
 next run starts, when they fall.
 
+A run takes a fixed time. ``mbist_done`` rises at the 2,570th rising edge
+after the edge at which the pin register first samples ``mbist_start`` at 1
+(one edge to detect the start, 7 for the ingress to drain, 2,560 for March C-
+on the 256-word macros and 2 to finish), and ``noc_rx_stop`` falls one edge
+later.
+
 A BIST run overwrites every memory. STATUS.seeds_loaded and
 STATUS.signatures_loaded are cleared when the March run begins, after the
 ingress has drained, so a seed or signature written by a flit that followed

@@ -240,13 +240,23 @@ results.
      - 100
      - 40
      - 12, 3, 40, 7, 21, 33, 50, 26, 58
+   * - ``long``
+     - 40
+     - 3
+     - 0
+     - 6
+     - 0
+     - 300
+     - 120
+     - 31, 8, 45, 19, 0, 54, 27, 11, 62
 
-``basic`` and ``workload`` are healthy groups and expect no report. The
-``workload`` case sends 320 stimulus slices. The ``faults`` case wraps both
-bases past the end of their memories and contains three faults. The
-generator draws them until the first lane's fault flips more patterns than
-the second's, and then sets THRESHOLD to the second lane's count, so that
-lane ends exactly on the threshold and is not reported.
+``basic``, ``workload`` and ``long`` are healthy groups and expect no report.
+The ``workload`` case sends 320 stimulus slices. The ``long`` case has
+patterns of 40 slices, so the slice position within a pattern passes 32. The
+``faults`` case wraps both bases past the end of their memories and contains
+three faults. The generator draws them until the first lane's fault flips more
+patterns than the second's, and then sets THRESHOLD to the second lane's
+count, so that lane ends exactly on the threshold and is not reported.
 
 .. list-table::
    :header-rows: 1

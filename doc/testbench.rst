@@ -6,8 +6,8 @@ BITONTO-ITC interface specification. It instantiates ``bitonto_itc`` as
 ``dut`` at its default LANES and surrounds it with models of the core test
 wrappers, the neighbor router and the control processor. The expected
 stimulus, fault reports, disagreement counts and result bits come from the
-case files that the reference model writes (``tests/cases/basic``,
-``faults`` and ``workload``). Every other expectation is derived in the bench
+case files that the reference model writes (``tests/cases/basic``, ``faults``,
+``workload`` and ``long``). Every other expectation is derived in the bench
 from the specification. A run is selected with ``+test=NAME``, and the clock
 period is taken from ``+period_ns`` (0.943 when absent). The last line of a
 passing run is ``BENCH PASS``. The first failed check prints ``BENCH FAIL``
@@ -106,7 +106,9 @@ Checks
      - ``noc_rx_stop`` is 0 outside reset and BIST. It is 1 from the fourth
        cycle after ``mbist_start`` rises until ``mbist_done`` rises.
        ``mbist_done`` falls when a run starts and stays 1 after it ends.
-       ``mbist_fail`` stays 0, and a run takes at least 2,560 cycles.
+       ``mbist_fail`` stays 0. ``mbist_done`` must rise exactly when the
+       run length given in the interface specification (section Memory
+       BIST) has passed.
    * - end of test
      - The fault reports, DISAGREE of every lane, STALE_COUNT, OUTSIDE_COUNT,
        PROTOCOL_COUNT, all 16 bits of STATUS and CONTROL are compared.
@@ -117,7 +119,7 @@ Checks
 Runs
 ----
 
-The eight runs together take about 30,000 cycles, which is under a second of
+The eight runs together take about 37,000 cycles, which is under a second of
 Verilator time on the RTL.
 
 .. list-table::
@@ -134,11 +136,14 @@ Verilator time on the RTL.
        stimulus streams. Prints the figures below.
      - DR1
    * - faults
-     - The faults case. Next, three wrappers return inverted slices, so four
-       lanes outvote three on every bit. This is followed by a register write
-       that must leave the counts alone, and by an abort at each of 0 to 12
-       cycles after the first counted vote. Last come a start and abort in
-       one write inside window 0, and an abort with no test running.
+     - The faults case. Next, the odd lanes return inverted slices and are
+       outvoted on every bit. This is followed by a register write that must
+       leave the counts alone, and by an abort at each of 0 to 12 cycles
+       after the first counted vote. Then lane j inverts bit i of slice n
+       where (i + n) mod LANES equals j, from slice L + j on. Every lane
+       thus differs from the vote at every bit position in some slice, and
+       each lane passes THRESHOLD in a slice of its own. Last come a start and abort
+       in one write inside window 0, and an abort with no test running.
      - 
    * - stalls
      - The faults case with random core stalls, lane holds, ``noc_tx_stop``
@@ -151,12 +156,17 @@ Verilator time on the RTL.
    * - config
      - Reset values, register widths, read-only and unmapped addresses. Then
        the start rules (empty stores, signatures only, LENGTH 3, start with
-       abort) and a LENGTH 4 test aborted once its 8 flits are out. A basic
-       test follows, with the stores of pattern 0 written last and the start
-       in the very next cycle. During it come a read amid the opening burst,
-       a second start, writes to a seed, a signature and every test register,
-       and a second read before the first reply. Last, a reply is held by
-       ``noc_tx_stop`` while another read arrives.
+       abort), a LENGTH 4 test aborted once its 8 flits are out and a test
+       of the long case. A basic test follows, with the stores of pattern 0 written
+       last and the start in the very next cycle. During it come a read amid
+       the opening burst, a second start, writes to a seed, a signature and
+       every test register, and a second read before the first reply. Next,
+       a reply is held by ``noc_tx_stop`` while another read arrives. Last,
+       a test is aborted while ``noc_tx_stop`` holds its first two stimulus
+       flits in the egress queue. One of them is let go and a read reply is
+       pushed behind the other. This is done twice, with the remaining flit
+       in each of the two queue slots, and the second time the next test
+       starts with the same tag before the discarded flit has left.
      - DR3, DR13
    * - reset
      - A reset in mid-traffic while writes arrive in every cycle of the
@@ -175,9 +185,11 @@ Verilator time on the RTL.
      - 
    * - mbist
      - A passing run with register writes streaming until two flits after
-       ``noc_rx_stop``. BIST between loading and start, with a second rising
-       edge of ``mbist_start`` that must not change the run time. BIST in
-       mid-test, then a reset.
+       ``noc_rx_stop``. BIST between loading and start, with a seed and a
+       signature written in the two flits after ``noc_rx_stop`` and a second
+       rising edge of ``mbist_start`` that must not change the run time. The
+       loaded bits of STATUS must then read 0 and a start must be rejected.
+       BIST in mid-test, then a reset.
      - DR5
    * - order
      - The faults case three times, with lanes delivered in rotating,

@@ -111,6 +111,8 @@ CASES = {
                      group=9, tag=2, seed_base=505, signature_base=250), 0xFA17, (1, 4)),
     "workload": (Setup(lane_cores=(12, 3, 40, 7, 21, 33, 50, 26, 58), length=16, patterns=19, threshold=0,
                        group=14, tag=3, seed_base=100, signature_base=40), 0x3E11, None),
+    "long": (Setup(lane_cores=(31, 8, 45, 19, 0, 54, 27, 11, 62), length=40, patterns=3, threshold=0,
+                   group=6, tag=0, seed_base=300, signature_base=120), 0x1040, None),
 }
 
 

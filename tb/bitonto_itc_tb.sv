@@ -20,6 +20,7 @@ module bitonto_itc_tb;
   localparam int BIST_GRACE = 5;
   localparam int CP_CORE = 62;
   localparam int MARCH_CYCLES = 10 * 256;
+  localparam int BIST_EDGES = 2570;
 
   localparam int KIND_WRITE = 1;
   localparam int KIND_READ = 2;
@@ -53,7 +54,8 @@ module bitonto_itc_tb;
   localparam int CASE_BASIC = 0;
   localparam int CASE_FAULTS = 1;
   localparam int CASE_WORKLOAD = 2;
-  localparam int CASES = 3;
+  localparam int CASE_LONG = 3;
+  localparam int CASES = 4;
 
   localparam int BIST_IDLE = 0;
   localparam int BIST_RUNNING = 1;
@@ -200,6 +202,8 @@ module bitonto_itc_tb;
   int duplicate_seq [SLOTS] = '{default: -1};
   bit next_quiet [SLOTS] = '{default: 1'b0};
   bit invert_response [SLOTS] = '{default: 1'b0};
+  bit rotate_flips = 1'b0;
+  int flip_from [SLOTS] = '{default: 0};
   bit outside_member = 1'b0;
   int core_queue_limit = 4096;
   bit force_tx_stop = 1'b0;
@@ -214,9 +218,11 @@ module bitonto_itc_tb;
   int rx_stop_run = 0;
   logic [1:0] tx_stop_history = 2'b00;
   int stimulus_seq = 0;
+  int egress_flits = 0;
   bit flood_reset = 1'b0;
   int flood_sent = 0;
   bit stream_group = 1'b0;
+  bit stream_stores = 1'b0;
   int stream_value = 0;
   int stream_after_stop = 0;
   bit mbist_level = 1'b0;
@@ -379,6 +385,13 @@ module bitonto_itc_tb;
     return slice;
   endfunction
 
+  // lane j flips the bits i of slice n with (i + n) mod LANES = j, so no bit loses its majority
+  function automatic logic [255:0] rotation_mask(int lane, int slice);
+    logic [255:0] mask;
+    for (int i = 0; i < 256; i++) mask[i] = (i + slice) % LANES == lane;
+    return mask;
+  endfunction
+
   // case files
   function automatic int case_length(int id);
     return int'(case_params[id][1]);
@@ -488,7 +501,8 @@ module bitonto_itc_tb;
     case (id)
       CASE_BASIC: return "basic";
       CASE_FAULTS: return "faults";
-      default: return "workload";
+      CASE_WORKLOAD: return "workload";
+      default: return "long";
     endcase
   endfunction
 
@@ -933,6 +947,7 @@ module bitonto_itc_tb;
 
   function automatic void take_egress();
     if (!outputs_valid || noc_tx_valid !== 1'b1) return;
+    egress_flits++;
     if (tx_stop_history[1]) fail("egress flit in the second cycle after noc_tx_stop");
     case (int'(noc_tx_hdr[25:23]))
       KIND_STIMULUS: take_stimulus();
@@ -971,6 +986,7 @@ module bitonto_itc_tb;
       response = '0;
       response.data = core_shift(s, flit.data, flit.hdr[0]);
       if (invert_response[s]) response.data = ~response.data;
+      if (rotate_flips && s < LANES && int'(flit.hdr[10:1]) >= flip_from[s]) response.data ^= rotation_mask(s, int'(flit.hdr[10:1]));
       response.hdr = header(KIND_RESPONSE, slot_core[s], noise(4), int'(flit.hdr[12:11]), int'(flit.hdr[10:1]), noise(1));
       response.seq = flit.seq;
       response.ready = cycle + RETURN_LATENCY + lane_delay[s] + (jitter > 0 ? int'(random_word() % jitter) : 0);
@@ -1171,6 +1187,7 @@ module bitonto_itc_tb;
   function automatic void drive_ingress();
     flit_t flit;
     logic [25:0] hdr;
+    logic [255:0] data;
     bit dropped;
     bit allowed;
     int slot;
@@ -1188,6 +1205,20 @@ module bitonto_itc_tb;
     end
 
     if (run_control_processor(dropped)) return;
+
+    if (stream_stores && !dropped && (rx_stop_run == 1 || rx_stop_run == 2)) begin
+      if (rx_stop_run == 1) begin
+        hdr = header(KIND_WRITE, CP_CORE, 0, 0, seed_address(CASE_BASIC, 0), 0);
+        data = 256'(case_seeds[CASE_BASIC][0]);
+      end else begin
+        hdr = header(KIND_WRITE, CP_CORE, 0, 0, signature_address(CASE_BASIC, 0), 0);
+        data = 256'(case_signatures[CASE_BASIC][0]);
+      end
+      present(hdr, data);
+      stream_after_stop++;
+      model_ingress(hdr, data);
+      return;
+    end
 
     if (stream_group && allowed && !dropped) begin
       stream_value = stream_value % 15 + 1;
@@ -1520,7 +1551,9 @@ module bitonto_itc_tb;
       drop_seq[s] = -1;
       duplicate_seq[s] = -1;
       invert_response[s] = 1'b0;
+      flip_from[s] = 0;
     end
+    rotate_flips = 1'b0;
     for (int j = 0; j < LANES; j++) disagree_offset[j] = 0;
     outside_member = 1'b0;
     force_tx_stop = 1'b0;
@@ -1549,19 +1582,21 @@ module bitonto_itc_tb;
     wait (release_edges >= 4);
   endtask
 
-  task automatic run_bist(bit retrigger, bit stream, output int duration);
+  task automatic run_bist(bit retrigger, bit stream, bit stores);
     wait_cp();
+    stream_after_stop = 0;
+    stream_stores = stores;
     if (stream) begin
       stream_group = 1'b1;
-      stream_after_stop = 0;
       wait_cycles(4);
     end
     mbist_level = 1'b1;
     wait_cycles(2);
     if (bist_state != BIST_RUNNING) fail("bench: BIST run did not start");
-    if (stream) begin
+    if (stream || stores) begin
       wait (rx_stop_run >= 4);
       stream_group = 1'b0;
+      stream_stores = 1'b0;
       if (stream_after_stop != 2) fail("bench: router did not send two flits after noc_rx_stop");
     end
     if (retrigger) begin
@@ -1574,8 +1609,9 @@ module bitonto_itc_tb;
     wait (bist_state == BIST_DONE);
     deadline = 0;
     mbist_level = 1'b0;
-    duration = bist_duration;
-    if (duration < MARCH_CYCLES) fail($sformatf("BIST run took %0d cycles, March C- on 256 words needs %0d", duration, MARCH_CYCLES));
+    // the run is timed from the falling edge that drives mbist_start, one cycle before the edge that samples it
+    if (bist_duration != BIST_EDGES + 1)
+      fail($sformatf("mbist_done rose %0d edges after mbist_start was sampled, expected %0d", bist_duration - 1, BIST_EDGES));
     wait_cycles(4);
   endtask
 
@@ -1627,7 +1663,7 @@ module bitonto_itc_tb;
     begin_test(CASE_FAULTS, 2);
     finish_test("faults");
 
-    // three wrappers return inverted slices and four lanes outvote them on every bit
+    // the odd lanes return inverted slices and are outvoted on every bit
     program_case(CASE_BASIC, PROGRAM_REGISTERS | PROGRAM_STORES);
     for (int j = 1; j < LANES; j += 2) begin
       invert_response[j] = 1'b1;
@@ -1667,6 +1703,17 @@ module bitonto_itc_tb;
     end
     reset_knobs();
 
+    // every lane outvoted on rotating bits, lane j from slice L + j on so that each lane passes the threshold alone
+    rotate_flips = 1'b1;
+    for (int j = 0; j < LANES; j++) begin
+      flip_from[j] = case_length(CASE_BASIC) + j;
+      for (int n = flip_from[j]; n < case_total(CASE_BASIC); n++) disagree_offset[j] += $countones(rotation_mask(j, n));
+    end
+    begin_test(CASE_BASIC, 1);
+    for (int j = 0; j < LANES; j++) extra_reports.push_back(report_code(0, case_lane_core(CASE_BASIC, j), pattern_of(flip_from[j])));
+    finish_test("rotating disagreement");
+    reset_knobs();
+
     // start and abort in one write stop a test inside window 0
     program_case(CASE_FAULTS, PROGRAM_REGISTERS | PROGRAM_STORES);
     begin_test(CASE_FAULTS, 3);
@@ -1690,6 +1737,7 @@ module bitonto_itc_tb;
 
   task automatic run_config();
     logic [63:0] value;
+    int flits_at_abort;
     int length;
     logic [127:0] seed;
     logic [127:0] state;
@@ -1767,6 +1815,11 @@ module bitonto_itc_tb;
     write_reg(ADDR_STALE_COUNT, 0);
     macro(OP_COUNTERS, 0, 0, 0, "counters cleared");
 
+    // patterns longer than 32 slices
+    program_case(CASE_LONG, PROGRAM_REGISTERS | PROGRAM_STORES);
+    begin_test(CASE_LONG, 0);
+    finish_test("long patterns");
+
     // basic test, the stores of pattern 0 written last and start right behind them
     use_seed_base = 510;
     use_signature_base = 253;
@@ -1836,6 +1889,51 @@ module bitonto_itc_tb;
     check_reg(ADDR_STATUS, "done and read_dropped cleared");
     read_value(ADDR_STATUS, value);
     if (value[8] || value[1]) fail("bench: sticky bits not cleared");
+
+    // abort of stimulus held by noc_tx_stop, with a reply pushed behind it
+    // The egress queue head has no reset, so the second pass makes the number of flits presented since the first
+    // abort odd, which puts the flit left behind in the other slot. The two discarded flits of the first pass leave
+    // unseen and do not change the parity.
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1 && (egress_flits - flits_at_abort) % 2 == 0) check_reg(ADDR_CONTROL, "read between the aborts");
+      wait_cp();
+      force_tx_stop = 1'b1;
+      wait_cycles(4);
+      begin_test(CASE_BASIC, 3);
+      wait_cycles(20);
+      if (test_sent != 0) fail("bench: stimulus left under noc_tx_stop");
+      flits_at_abort = egress_flits;
+      write_reg(ADDR_CONTROL, 2);
+      check_reg(ADDR_CONTROL, "reply pushed behind discarded stimulus");
+      allow_cycles(100, "sending the abort and the read");
+      wait (commands.size() == 0);
+      deadline = 0;
+      wait_cycles(8);
+
+      // one queued flit let go
+      force_tx_stop = 1'b0;
+      wait_cycles(1);
+      force_tx_stop = 1'b1;
+      wait_cycles(8);
+
+      // the second pass starts the next test with the same tag before the discarded flit has left
+      if (pass == 1) begin
+        prepare_case(CASE_BASIC);
+        write_reg(ADDR_CONTROL, 1 | (3 << 2));
+        allow_cycles(100, "sending the start");
+        wait (commands.size() == 0);
+        deadline = 0;
+        if (!test_active) fail("bench: start behind discarded stimulus not modelled");
+        wait_cycles(8);
+      end
+      force_tx_stop = 1'b0;
+      if (pass == 1) begin
+        finish_test("test after discarded stimulus");
+      end else begin
+        wait_cp();
+        close_test("stimulus discarded under noc_tx_stop");
+      end
+    end
   endtask
 
   task automatic run_reset();
@@ -2000,21 +2098,18 @@ module bitonto_itc_tb;
   endtask
 
   task automatic run_mbist();
-    int first;
-    int second;
-
     // passing run, with register writes streaming into the stop
-    run_bist(1'b0, 1'b1, first);
+    run_bist(1'b0, 1'b1, 1'b0);
     check_reg(ADDR_MBIST_RESULT, "after a passing BIST run");
     check_reg(ADDR_STATUS, "after a passing BIST run");
     check_reg(ADDR_GROUP, "GROUP written in the two flits after noc_rx_stop");
 
-    // BIST between load and start, with a second rising edge ignored
+    // BIST between load and start, with a seed and a signature written in the two flits after noc_rx_stop
+    // and a second rising edge of mbist_start
     program_case(CASE_BASIC, PROGRAM_REGISTERS | PROGRAM_STORES);
     check_reg(ADDR_STATUS, "stores loaded");
     wait_cp();
-    run_bist(1'b1, 1'b0, second);
-    if (second != first) fail($sformatf("BIST run with a second mbist_start took %0d cycles, the first %0d", second, first));
+    run_bist(1'b1, 1'b0, 1'b1);
     check_reg(ADDR_STATUS, "stores cleared by BIST");
     prepare_case(CASE_BASIC);
     write_reg(ADDR_CONTROL, 1 | (1 << 2));
@@ -2029,8 +2124,7 @@ module bitonto_itc_tb;
     wait_votes(25);
     freeze_responses = 1'b1;
     wait_cycles(8);
-    run_bist(1'b0, 1'b0, second);
-    if (second != first) fail("BIST run in mid-test took another time");
+    run_bist(1'b0, 1'b0, 1'b0);
     close_test("BIST in mid-test");
     freeze_responses = 1'b0;
     wait_router_idle();
