@@ -40,10 +40,10 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
    * - r03
      - 9
      - detailed placement
-     - +70.3
+     - +65.3
      - 0
-     - -7.9
-     - 0.36% (placer estimate)
+     - -6.7
+     - 0.41% (placer estimate)
      - not run
      - 8,368 with scan
      - r03_place_lanes9.rst

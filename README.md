@@ -14,7 +14,7 @@ with LANES + 3 SRAM macros. The RTL is SystemVerilog, synthesis is
 OpenROAD-flow-scripts, and the floorplan, pins, power grid, scan and
 placement are the project's own OpenROAD stages.
 
-![placed layout](runs/r02_placed_lanes7.png)
+![placed layout at LANES 9](runs/r03_placed_lanes9.png)
 
 ## Targets and results
 
@@ -22,17 +22,18 @@ Each figure names the run that made it (runs/) and the commit it ran on.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | placed setup WNS +60.9 ps at SS (LANES 7, ideal clocks) | r02 |
-| clock, shift | 10 ns | not yet timed | |
-| NoC port budget | 613 ps in and out | held in the SDC; signoff early passes | r02 |
-| fault sideband budget | 425 ps out | held in the SDC; signoff early passes | r02 |
-| sustained vote rate | one slice every LANES cycles | 7.000 cycles a slice at LANES 7 | bench |
-| backlog drain | one slice a cycle | 1.000 cycle a slice | bench |
-| SLVT share | at most 35% of cells | 22.5% at synthesis (LANES 7) | r02 |
-| utilization | 48% at the floorplan | 47.6% (LANES 7) | r02 |
-| cells | about 52,000 | 57,191 at LANES 9, first synthesis | r01 |
+| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | placed setup WNS +65.3 ps, TNS 0 at SS (ideal clocks) | r03, 45c2d9f |
+| clock, shift | 10 ns | constrained and checked by `signoff --early`; slack not yet measured | r03, 45c2d9f |
+| NoC port budget | 613 ps in and out | in the SDC; `signoff --early` sdc, constrained and exceptions pass | r03, 45c2d9f |
+| fault sideband budget | 425 ps out | in the SDC; `signoff --early` passes | r03, 45c2d9f |
+| sustained vote rate | one slice every LANES cycles | 9.000 cycles a slice (LANES 9) | bench workload run, 83895f9 |
+| backlog drain | one slice a cycle | 1.000 cycle a slice | bench workload run, 83895f9 |
+| SLVT share | at most 35% of cells | 22.2% at synthesis | r03, 45c2d9f |
+| utilization | 48% at the floorplan | 47.6% | r03, 45c2d9f |
+| cells | about 52,000 | 57,474 at LANES 9 (10% over) | r03, 45c2d9f |
 | static IR drop | 3% per rail at 1.25 times the peak | not yet run | |
 | DRC, LVS, routing | clean | not yet run | |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all pass, no surviving mutant | `make function`, 83895f9 |
 
 The design is **not signed off**. Routing, the clock tree, the full sign-off
 run and the IR analysis have not been run yet. What is open is listed in
