@@ -106,7 +106,16 @@ function:
 bumps-check: build/floorplan/floorplan.odb
 	git diff --exit-code flow/bump_map.csv signoff/bitonto_itc.bumps.toml
 
-ci: model-test function check bumps-check early
+# own checks: scan flush, four-state reset, threshold-voltage mix
+DESIGN_DB ?= build/place/placed.odb
+
+own-checks: $(DESIGN_DB)
+	tests/scan_flush/run.sh $(DESIGN_DB)
+	tests/reset_x/run.sh
+	tests/reset_x/run.sh $(DESIGN_DB)
+	python3 tests/vt_mix.py $(DESIGN_DB)
+
+ci: model-test function check bumps-check own-checks early
 
 clean:
 	rm -rf build/*

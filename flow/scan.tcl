@@ -67,12 +67,23 @@ proc free_port {name} {
     return
   }
   $port disconnect
-  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+
+  # port buffering can stand between the tie cell and the port, and both serve nothing once a chain drives it
+  while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
     set driver [[lindex [$net getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
+      return
     }
+    if {![string match BUF* $master]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
   }
 }
 

@@ -63,7 +63,9 @@ module noc_egress (
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (rst) begin
+      head <= 1'b0;
+    end else if (pop) begin
       head <= !head;
     end
   end

@@ -1,0 +1,139 @@
+BITONTO-ITC checks outside sign-off
+===================================
+
+Three targets of BITONTO-ITC are not measured by ``signoff``: every scan chain
+must shift, no control output may be unknown after reset, and SLVT cells may
+make up at most 35% of the standard cells. Each is held by a short script of
+the project. A script prints one line that starts with ``PASS`` or ``FAIL`` and
+exits non-zero on failure. It also fails when a tool or an input file is
+missing, when a netlist line cannot be parsed and when a simulation runs out of
+time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - check
+     - command
+     - run time (placed design)
+   * - scan flush
+     - ``tests/scan_flush/run.sh DESIGN``
+     - about 30 s
+   * - reset from unknown state
+     - ``tests/reset_x/run.sh [DESIGN]``
+     - 7 s (RTL), 30 s (netlist)
+   * - threshold-voltage mix
+     - ``python3 tests/vt_mix.py DESIGN``
+     - 1 s (netlist), 3 s (database)
+
+DESIGN is a flat netlist (``.v``) or an OpenROAD database (``.odb``), from
+which the scripts write a netlist with ``write_verilog``. The simulations
+write their files under ``build/scan_flush`` and ``build/reset_x``, or under
+the folder named by ``WORK``.
+
+Cell models
+-----------
+
+The gate-level runs use cell models that are made at run time from the kit's
+TT Liberty files of the RVT, LVT and SLVT flavours by yosys ``read_liberty``.
+That command skips the ICG clock gates, whose function is a state table, so
+each ICG cell of the kit gets a copy of a hand-written latch model
+(``tests/scan_flush/icg_cell.v``). The SRAM macros use the project's
+behavioural models. Flops update through non-blocking assignments, so a clock
+tree simulated with zero delay cannot make a flop see its neighbour's new
+value.
+
+Scan flush
+----------
+
+The chains are traced in the netlist from each ``scan_out[i]`` back to
+``scan_in[i]``, through the SI pin of every SDFH flop and through buffers and
+inverters. SDFH has only QN, so every flop inverts, and an inverter on the
+path inverts once more. The trace fails on a net with two drivers, on a chain
+that passes another cell or reaches another port, on an unconnected SI pin
+and on a scan flop that is on no chain.
+
+The testbench holds ``scan_mode`` and ``scan_en`` at 1 and shifts at the
+10 ns shift clock, starting from an unknown state. Each chain gets its own
+pseudo-random bit stream. After L shifts, L being the traced length of the
+chain, ``scan_out[i]`` is compared for 64 more shifts with the bit that went
+in L shifts earlier, inverted when the path inverts an odd number of times.
+Every compared bit has passed through every flop of its chain, so a stuck,
+missing or extra flop and a flop that does not see ``scan_en`` all show as
+mismatches.
+
+Only the cells that can reach a scan output or the SI, SE or CLK pin of a scan
+flop are simulated: the flops, the chain buffers, the scan-enable tree, the
+clock network and the clock gates with their enable logic. The logic in front
+of the D pins cannot be observed while ``scan_en`` is 1. It is left out to keep
+the run short, and the D pins are left floating, so a flop that misses its scan
+enable loads X. ``run.sh --full`` simulates the whole netlist with the SRAM
+models instead, which takes about 90 s on the placed design.
+
+Reset from unknown state
+------------------------
+
+The testbench starts with every register and memory unknown and runs two
+clock cycles at 943 ps. It then asserts ``rst_n`` between edges, holds it for
+four cycles, releases it between edges and runs 32 more cycles. In the first
+cycle in which ``noc_rx_stop`` is 0 it sends a register read of STATUS. The
+reply must come back, so that the egress header and payload are seen while
+``noc_tx_valid`` is 1. The outputs are sampled at every falling edge from the
+second edge of the reset on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - output
+     - in reset
+     - after the release
+   * - ``noc_rx_stop``
+     - 1
+     - 0 or 1
+   * - ``noc_tx_valid``, ``fault_valid``
+     - 0
+     - 0 or 1
+   * - ``mbist_done``, ``mbist_fail``
+     - 0
+     - 0 or 1
+   * - ``noc_tx_hdr``, ``noc_tx_data``
+     - any
+     - known while ``noc_tx_valid`` is 1
+   * - ``fault_kind``, ``fault_core``, ``fault_pattern``
+     - any
+     - known while ``fault_valid`` is 1
+   * - ``scan_out``
+     - not checked
+     - not checked
+
+Without an argument the script runs the RTL of the checkout. Icarus Verilog
+does not accept the voter's packed arrays indexed by two variables, so the RTL
+is first elaborated by yosys (``read_slang`` and ``proc``) into Verilog. Its
+if and case statements then become multiplexers, which pass an unknown select
+on as X where an RTL simulation would take the else branch. The run is
+therefore stricter than a plain RTL simulation. With a netlist or a database
+the same testbench runs the gate-level design.
+
+Threshold-voltage mix
+---------------------
+
+``tests/vt_mix.py`` counts the standard cells of each flavour by the suffix of
+the cell name (``_SL``, ``_L``, ``_R``). Macros, tap, filler and decap cells
+are not counted. It fails when SLVT cells exceed 35% of the count. A database
+is read through OpenROAD's Python, so the script starts itself again under
+``openroad`` when it is given an ``.odb``.
+
+Not covered
+-----------
+
+- Shift timing, lockup and hold on the chains. The flush is a zero-delay
+  simulation, and the shift mode is timed by ``signoff``.
+- Capture, and the bypass of the reset synchronizer in ``scan_mode``.
+- Chain balance and the location of the chain ends, which the floorplan check
+  holds.
+- A reset during traffic, a BIST run or a test after reset. These are run by
+  the testbench in a two-state simulator.
+- Unknown memory contents that are read after reset. No memory is read in the
+  reset run.
+- Area and leakage by flavour. The mix counts cells only.
