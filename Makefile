@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place picture check early ci clean FORCE
+.PHONY: macro-libs all synth floorplan place picture check early ci clean FORCE
 all: place
 
 # content stamps
@@ -82,11 +82,19 @@ build/stamps/picture.sum: build/place/placed.odb
 build/place/placed.png: build/stamps/picture.sum
 	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -gui -exit -log $(@D)/picture.log flow/picture.tcl > /dev/null
 
+# run-time copies of the macro Liberty files for power and IR, without their placeholder energies
+MACRO_LIBS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+macro-libs: build/kit/fakeram_256x64.lib
+
+build/kit/fakeram_256x64.lib: flow/macro_power.py
+	python3 flow/macro_power.py build/kit $(MACRO_LIBS)
+
 # checks of the placed design against the floorplan and scan targets
 check: build/place/placed.odb
 	$(OPENROAD) -python tests/floorplan_check.py build/floorplan/floorplan.odb build/place/placed.odb
 
-early: build/place/placed.odb
+early: build/place/placed.odb build/kit/fakeram_256x64.lib
 	signoff run signoff/bitonto_itc.toml --early build/place/placed.odb -j $(THREADS)
 
 # reference model and its generated cases

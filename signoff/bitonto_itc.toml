@@ -21,14 +21,17 @@ sdc = ["constraints/bist.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
+lib = { typical = "build/kit/fakeram7_64x256.lib" }
 model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { typical = "build/kit/fakeram_256x128.lib" }
 model = ["rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "build/kit/fakeram_256x64.lib" }
 model = ["rtl/models/fakeram_256x64.sv"]
 
 [[inserted]]
