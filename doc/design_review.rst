@@ -76,8 +76,8 @@ planned and not yet run.
      - A gated bank with a reset value is also enabled by the internal
        reset.
      - gate-level simulation from all ones and random starts; four-state
-       reset check
-     - planned
+       reset check (``tests/reset_x``)
+     - four-state check passes on the RTL; gate-level runs not yet made
    * - DR7
      - Reset asserted with the window full. After release stale responses
        are reported as protocol errors of healthy cores, or accepted into
