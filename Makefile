@@ -120,8 +120,11 @@ DESIGN_DB ?= build/place/placed.odb
 own-checks: $(DESIGN_DB)
 	tests/scan_flush/run.sh $(DESIGN_DB)
 	tests/reset_x/run.sh
-	tests/reset_x/run.sh $(DESIGN_DB)
 	python3 tests/vt_mix.py $(DESIGN_DB)
+
+# the four-state reset run on a netlist, which make signoff runs on the final one
+reset-x-netlist: $(DESIGN_DB)
+	tests/reset_x/run.sh $(DESIGN_DB)
 
 ci: model-test function check bumps-check own-checks early
 

@@ -23,6 +23,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# an inner net that keeps a port's name is written as that port by write_verilog, which then has two drivers
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  set inner [$block findNet [$port getName]]
+  if {$inner ne "NULL" && [llength [$inner getBTerms]] == 0} {
+    $inner rename "[$port getName]_inner"
+  }
+}
+
 global_connect
 check_supplies
 
