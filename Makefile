@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: macro-libs all synth floorplan place picture check early ci clean FORCE
+.PHONY: all synth floorplan place picture cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist ci clean FORCE
 all: place
 
 # content stamps
@@ -81,6 +81,59 @@ build/stamps/picture.sum: build/place/placed.odb
 
 build/place/placed.png: build/stamps/picture.sum
 	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -gui -exit -log $(@D)/picture.log flow/picture.tcl > /dev/null
+
+# clock tree, SRAM clock lead, and repair at both corners
+INPUTS_cts := build/place/placed.odb constraints/flow.sdc flow/setup.tcl flow/cts.tcl
+
+cts: build/cts/cts.odb
+
+build/stamps/cts.sum: build/place/placed.odb
+
+build/cts/cts.odb: build/stamps/cts.sum
+	mkdir -p $(@D)
+	time $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl > /dev/null
+	cat $(@D)/sram_lead.rpt
+
+# global and detailed routing
+INPUTS_route := build/cts/cts.odb constraints/flow.sdc flow/setup.tcl flow/route.tcl
+
+route: build/route/route.odb
+
+build/stamps/route.sum: build/cts/cts.odb
+
+build/route/route.odb: build/stamps/route.sum
+	mkdir -p $(@D)
+	time $(OPENROAD) -log $(@D)/route.log flow/route.tcl > /dev/null
+
+# fill, final database and GDS
+INPUTS_final := build/route/route.odb flow/setup.tcl flow/final.tcl flow/stream.tcl
+
+final: build/final/bitonto_itc.gds
+
+build/stamps/final.sum: build/route/route.odb
+
+build/final/bitonto_itc.gds: build/stamps/final.sum
+	mkdir -p $(@D)
+	time $(OPENROAD) -log $(@D)/final.log flow/final.tcl > /dev/null
+
+# scripted ECO on the routed database, from the parasitics of the last sign-off run
+SIGNOFF_PARASITICS := $(foreach corner,SS FF,build/signoff/bitonto_itc/parasitics/$(corner).spef)
+INPUTS_eco := build/final/bitonto_itc.odb $(SIGNOFF_PARASITICS) constraints/flow.sdc flow/setup.tcl flow/eco.tcl flow/stream.tcl
+
+eco: build/eco/bitonto_itc.odb
+
+build/stamps/eco.sum: build/final/bitonto_itc.gds
+
+build/eco/bitonto_itc.odb: build/stamps/eco.sum
+	mkdir -p $(@D)
+	time $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null
+
+# full sign-off of the final database, then the own checks on the final netlist
+signoff: build/final/bitonto_itc.gds build/kit/fakeram_256x64.lib
+	signoff run signoff/bitonto_itc.toml -j $(THREADS); \
+	status=$$?; \
+	$(MAKE) --no-print-directory own-checks reset-x-netlist DESIGN_DB=build/final/bitonto_itc.odb || status=1; \
+	exit $$status
 
 # run-time copies of the macro Liberty files for power and IR, without their placeholder energies
 MACRO_LIBS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)

@@ -49,7 +49,7 @@ set_output_delay -max 425 {*}$outside $fault_outputs
 set_output_delay -min 0 {*}$outside $fault_outputs
 
 # reset, test and BIST ports
-set other_inputs [get_ports {rst_n scan_mode scan_en scan_in[*] mbist_start}]
+set other_inputs [get_ports {scan_mode scan_en scan_in[*] mbist_start}]
 set other_outputs [get_ports {scan_out[*] mbist_done mbist_fail}]
 set_input_delay -max [expr {0.65 * $clk_period}] {*}$outside $other_inputs
 set_input_delay -min 0 {*}$outside $other_inputs
@@ -59,7 +59,8 @@ set_output_delay -min 0 {*}$outside $other_outputs
 # exceptions
 # rst_n is asynchronous and reaches only the two synchronizer stages, whose
 # release the second stage resolves, so its delay keeps a bound of one period
-# and no removal check.
+# and no removal check. It has no input delay, because one counted from the
+# mean clock arrival would add the tree's latency to a bound that ignores it.
 set synchronizer_resets [get_pins u_reset_sync/*/RESETN]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $synchronizer_resets
 set_false_path -hold -from [get_ports rst_n] -to $synchronizer_resets

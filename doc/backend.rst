@@ -1,0 +1,156 @@
+BITONTO-ITC back end
+====================
+
+The back end takes the placed ``bitonto_itc`` database through the clock
+tree, routing, fill and the final views that sign-off reads. Each stage is
+one OpenROAD session of 8 threads, started by make and hung on a stamp of
+its inputs like the stages before it, and each saves its database under
+``build/``. The flow SDC (``constraints/flow.sdc``) is read throughout,
+with both corners loaded (SS for setup and FF for hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+     - writes
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``build/place/placed.odb``
+     - ``build/cts/cts.odb``
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``build/cts/cts.odb``
+     - ``build/route/global.odb``, ``build/route/route.odb``
+   * - ``final``
+     - ``flow/final.tcl``
+     - ``build/route/route.odb``
+     - ``build/final/bitonto_itc.odb``, ``.def`` and ``.gds``
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``build/final/bitonto_itc.odb`` and the parasitics of the last
+       sign-off run
+     - ``build/eco/bitonto_itc.odb``, ``.def`` and ``.gds``
+   * - ``signoff``
+     - ``signoff run signoff/bitonto_itc.toml``
+     - the synthesized netlist and the final database and GDS
+     - ``build/signoff/bitonto_itc/``
+
+Clock tree
+----------
+
+The tree is built from BUFx12_ASAP7_75t_L alone, root and branches, with
+sink clustering. The platform estimates clock wires at 51 ohm/um, so the
+tree is built and timed with the RC of M5, on which it is routed together
+with M4, M6 and M7. Every register leaf hangs either on the free tree or
+behind one of the 11 clock gates (ICGx1), each of which gets a balanced
+branch of its own. The tree builder balances the gated branches against the
+free one with delay buffers at the root of the free tree.
+
+The SRAM clock pins are disconnected before the tree is built, because the
+tree builder would put the macros on a separate tree clocked far ahead of
+the registers. They are hung on the register tree afterwards, as described
+in the next section.
+
+A register at a port is timed against the mean register arrival, since
+every port budget counts from it. After the tree is built, an ungated port
+register more than 25 ps off the mean is moved to the tree pin within
+40 um whose arrival lies nearest the mean.
+
+SRAM clock lead
+---------------
+
+Each macro clock pin is driven by its own buffer, placed 3 um from the pin.
+That buffer is reached from the free register tree by a chain of BUFx12
+repeaters at most 40 um apart. The chain is needed because the macro clock
+pins load 25 fF each, and the first trial, which fed several macros from one
+tree net over M5, gave clock slews of up to 450 ps at SS. The tree pins near
+the north macros all arrive late, so every chain starts further south,
+nearer the trunk of the tree.
+
+The tap is chosen in three steps, all at SS on estimated wires:
+
+#. The tap is the tree pin whose arrival, plus 35 ps for each stage, puts
+   the macro pin 50 ps ahead of the mean register leaf.
+#. Once the chains exist, a macro more than 3 ps off the lead has the
+   first repeater of its chain moved to the tree pin within 60 um that suits
+   the delay measured through the chain. This is repeated up to three
+   times.
+#. The buffer at the macro is sized from BUFx4 to BUFx16f in LVT and SLVT,
+   twice, for the last few picoseconds.
+
+The lead is the mean late arrival of the register clock pins minus the late
+arrival at the macro clock pin at SS, and the same with early arrivals at FF.
+The figures below are those of the database after timing repair, on
+estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - lead at SS (ps)
+     - lead at FF (ps)
+   * - lane 0 to lane 8
+     - 44.2 to 52.2
+     - 17.9 to 26.8
+   * - expected signatures
+     - 49.0
+     - 28.1
+   * - seed store bank 0
+     - 53.8
+     - 24.8
+   * - seed store bank 1
+     - 49.3
+     - 16.9
+
+Repair after the tree
+---------------------
+
+Once the tree exists, ``::clock_tree_built`` is set and the SDC is read
+again, so that every port delay is taken from the register nearest the mean
+clock arrival at each corner. Setup is then repaired with a margin of 10 ps
+and hold with a margin of 10 ps, at both corners at once, followed by
+detailed placement. After global routing the design is repaired again on
+the parasitics of the global routes, for slew and capacitance first, then
+for setup with a margin of 5 ps and for hold with a margin of 10 ps.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the power
+grid alone. The global router keeps the platform's adjustment of 0.25 on
+M2 to M7 and stops with an error while any overflow is left, so that
+detailed routing never starts on a congested design. The detailed router
+runs with its default settings, and the stage fails if any violation is
+left.
+
+Fill and views
+--------------
+
+Every row is filled with the plain fillers FILLER and FILLERxp5 in the three
+threshold voltages, around the tap cells, which stay in place. Decap cells
+are not used, because placed after routing they can break the spacing to
+signal wires. The GDS is streamed by KLayout from the DEF with the
+platform's layer map and the three cell libraries, which keeps every cell as
+an instance. KLayout reads the LEF files named in the technology file
+relative to the DEF, and without them the GDS loses its vias with only a
+warning, so the flow writes a run-time copy of the platform's ``asap7.lyt``
+next to the DEF that names every LEF by its absolute path. The fakeram
+macros have no layout in the kit and stay empty cells.
+
+ECO stage
+---------
+
+The ECO stage repairs the routed database on the parasitics that sign-off
+extracted. It reads the SS and FF parasitics of the last sign-off run,
+removes the fillers and repairs slew, capacitance, setup and hold. Pin
+swaps, gate cloning and buffer removal are left out, because they change
+the loads of nets that keep their wires. Cells that were not added or
+resized are locked during legalization. The wires of every net on a new or
+resized cell are removed and routed again incrementally, and detailed
+routing runs only when such a net exists. The design is then filled, and
+the database, the DEF and the GDS are written under ``build/eco/``.
+
+Results
+-------

@@ -1,0 +1,303 @@
+source flow/setup.tcl
+
+read_db build/place/placed.odb
+read_sdc constraints/flow.sdc
+source $platform/setRC.tcl
+
+# the platform's clock wire is 51 ohm/um, far above the M5 the tree runs on
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}]
+
+set block [ord::get_db_block]
+file mkdir build/cts
+
+# SRAM clock pins off the tree
+# the tree builder would put the macros on a tree of their own, clocked far
+# ahead of the registers, so they are hung on the register tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    $pin disconnect
+  }
+}
+
+# clock tree
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets
+detailed_placement
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# register leaves
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [[[$pin instance] cell] name]
+    if {$cell ni $::macro_masters && ![string match ICG* $cell]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins property} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin $property]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set registers [register_clock_pins]
+
+# ungated tree nets
+# only nets between the root and the first clock gate or register are taps,
+# so no SRAM clock is ever stopped by a gate.
+set tree_nets {}
+set front [list [[$block findBTerm clk] getNet]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    lappend tree_nets $net
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+  }
+  set front $next
+}
+
+# tree pins
+proc tap_points {} {
+  set points {}
+  foreach net $::tree_nets {
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {![string match sram_* [$inst getName]]} {
+        set name [$inst getName]/[[$pin getMTerm] getName]
+        lassign [$inst getLocation] x y
+        lappend points [list [get_property [sta::find_pin $name] arrival_max_rise] $x $y $net]
+      }
+    }
+  }
+  return $points
+}
+
+proc nearest_tap {points x0 y0 reach goal stage} {
+  set best {}
+  foreach point $points {
+    lassign $point arrival x y net
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set stages [expr {int(ceil($distance / 40000.0))}]
+    set cost [expr {abs($arrival + $stage * $stages - $goal) + $distance / 100000.0}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $arrival $x $y $net $stages]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+proc clock_buffer {name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::clock_buffer] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# port registers
+# port budgets count from the mean register arrival, so an ungated register
+# at a port more than 25 ps off the mean moves to the tree pin within 40 um
+# whose arrival lies nearest the mean. Each path search frees the paths of
+# the one before, so every list is read at once.
+proc add_port_registers {paths side} {
+  foreach path $paths {
+    set cell [get_cells -quiet -of_objects [get_property $path $side]]
+    if {$cell ne ""} {
+      dict set ::port_registers [sta::sta_to_db_inst $cell] 1
+    }
+  }
+}
+set port_registers {}
+add_port_registers [find_timing_paths -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1] endpoint
+add_port_registers [find_timing_paths -to [all_outputs] -group_path_count 5000 -endpoint_path_count 1] startpoint
+set leaf_arrival [mean_arrival $registers arrival_max_rise]
+set points [tap_points]
+foreach inst [dict keys $port_registers] {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [lsearch -exact $tree_nets [$pin getNet]] < 0} {
+    continue
+  }
+  if {abs([get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise] - $leaf_arrival) > 25.0} {
+    lassign [$inst getLocation] x y
+    set tap [lindex [nearest_tap $points $x $y 40000 $leaf_arrival 0.0] 3]
+    $pin disconnect
+    $pin connect $tap
+    puts "cts: [$inst getName] moved to [$tap getName]"
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM clock lead
+# each macro gets its own buffer beside its clock pin, reached from the
+# register tree by a chain of repeaters at most 40 um apart, because the
+# 25 fF clock pins on long M5 wires gave slews of 400 ps. The tap is the tree
+# pin whose arrival, plus 35 ps a stage, puts the macro pin 50 ps ahead of the
+# mean register leaf at SS. Once the wires are estimated, the first repeater
+# of a chain more than 3 ps off moves to the tree pin within 60 um that suits
+# the delay measured through its chain, for up to three rounds. The buffer at
+# each macro is then sized, twice, for the last few picoseconds, with the
+# wires of its two nets estimated again at every size.
+set lead_target 50.0
+set stage_delay 35.0
+set leaf_arrival [mean_arrival $registers arrival_max_rise]
+set points [tap_points]
+set chains {}
+set dbu [$block getDbUnitsPerMicron]
+foreach pin $sram_pins {
+  set macro [$pin getInst]
+  set box [$pin getBBox]
+  set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2 + $side * 3 * $dbu}]
+  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set name sram_clk_[string map {/ _ . _ \\ {} [ {} ] {}} [$macro getName]]
+
+  set goal [expr {$leaf_arrival - $lead_target - $stage_delay}]
+  lassign [nearest_tap $points $x1 $y1 1e9 $goal $stage_delay] arrival x0 y0 tap stages
+  set driver [clock_buffer $name $x1 $y1]
+  $pin connect [[$driver findITerm Y] getNet]
+  for {set k $stages} {$k >= 1} {incr k -1} {
+    set fraction [expr {double($k - 1) / $stages}]
+    set stage [clock_buffer ${name}_$k [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    [$driver findITerm A] connect [[$stage findITerm Y] getNet]
+    set driver $stage
+  }
+  [$driver findITerm A] connect $tap
+  dict set chains [$macro getName] $driver
+}
+detailed_placement
+estimate_parasitics -placement
+
+# first repeaters on estimated wires
+for {set round 1} {$round <= 3} {incr round} {
+  set leaf_arrival [mean_arrival $registers arrival_max_rise]
+  set points [tap_points]
+  set moved 0
+  dict for {macro first} $chains {
+    set arrival [get_property [sta::find_pin $macro/clk] arrival_max_rise]
+    if {abs($leaf_arrival - $arrival - $lead_target) > 3.0} {
+      set delay [expr {$arrival - [get_property [sta::find_pin [$first getName]/A] arrival_max_rise]}]
+      lassign [$first getLocation] x y
+      set tap [lindex [nearest_tap $points $x $y 60000 [expr {$leaf_arrival - $lead_target - $delay}] 0.0] 3]
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $tap
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  if {!$moved} {
+    break
+  }
+}
+
+# buffers at the macros
+set sizes {}
+foreach drive {4 5 6f 8 10 12 12f 16f} {
+  foreach vt {L SL} {
+    lappend sizes [[ord::get_db] findMaster BUFx${drive}_ASAP7_75t_$vt]
+  }
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set leaf_arrival [mean_arrival $registers arrival_max_rise]
+  foreach pin $sram_pins {
+    set macro [[$pin getInst] getName]
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    set best {}
+    set nets [list [[$buffer findITerm A] getNet] [$pin getNet]]
+    foreach size $sizes {
+      $buffer swapMaster $size
+      foreach net $nets {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+      }
+      set miss [expr {abs($leaf_arrival - [get_property [sta::find_pin $macro/clk] arrival_max_rise] - $lead_target)}]
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $size]
+      }
+    }
+    $buffer swapMaster [lindex $best 1]
+    foreach net $nets {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# lead as built
+proc report_sram_lead {registers file} {
+  set out [open $file w]
+  set slow_mean [mean_arrival $registers arrival_max_rise]
+  set fast_mean [mean_arrival $registers arrival_min_rise]
+  puts $out [format "mean register leaf: %.1f ps at SS, %.1f ps at FF" $slow_mean $fast_mean]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [sta::find_pin [$inst getName]/clk]
+      puts $out [format "%-45s lead %5.1f ps at SS, %5.1f ps at FF" [$inst getName] \
+        [expr {$slow_mean - [get_property $pin arrival_max_rise]}] \
+        [expr {$fast_mean - [get_property $pin arrival_min_rise]}]]
+    }
+  }
+  close $out
+}
+report_sram_lead $registers build/cts/sram_lead.rpt
+
+# constraints on the built tree
+# the port delays are taken again from the mean register arrival, which only
+# exists once the tree does.
+set ::clock_tree_built 1
+source constraints/flow.sdc
+estimate_parasitics -placement
+
+proc report_stage {file} {
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format summary >> $file
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format summary >> $file
+  report_clock_skew >> $file
+  report_clock_latency >> $file
+}
+report_stage build/cts/before_repair.rpt
+
+# repair at both corners
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage build/cts/cts.rpt
+report_sram_lead $registers build/cts/sram_lead.rpt
+
+global_connect
+check_supplies
+write_db build/cts/cts.odb

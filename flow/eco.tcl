@@ -1,0 +1,113 @@
+source flow/setup.tcl
+
+read_db build/final/bitonto_itc.odb
+source $platform/setRC.tcl
+# the platform gives M8 and M9 no resistance, so they take the values of the
+# extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}]
+file mkdir build/eco
+
+# constraints and the parasitics of the last sign-off run
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source constraints/flow.sdc
+set parasitics build/signoff/bitonto_itc/parasitics
+read_spef -corner slow $parasitics/SS.spef
+read_spef -corner fast $parasitics/FF.spef
+
+proc report_stage {file} {
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format summary >> $file
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format summary >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+report_stage build/eco/before.rpt
+
+# cells as routed
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+# pin swaps, cloning and buffer removal would change the loads of nets that
+# keep their wires, so only new and resized cells carry the change.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+
+# only new and resized cells move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires of every net on a changed cell are routed again
+set nets {}
+foreach inst $changed {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
+puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets rerouted"
+
+if {[dict size $nets] > 0} {
+  detailed_route -output_drc build/eco/drc.rpt \
+    -save_guide_updates -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    error "eco: $violations violations are left after detailed routing"
+  }
+}
+
+# fill and views
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_supplies
+
+write_db build/eco/bitonto_itc.odb
+write_def build/eco/bitonto_itc.def
+source flow/stream.tcl
+stream_gds build/eco/bitonto_itc.def build/eco/bitonto_itc.gds
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage build/eco/after.rpt

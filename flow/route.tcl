@@ -1,0 +1,64 @@
+source flow/setup.tcl
+
+read_db build/cts/cts.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source constraints/flow.sdc
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}]
+file mkdir build/route
+
+proc report_stage {file} {
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format summary >> $file
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format summary >> $file
+  report_clock_skew >> $file
+}
+
+# global route
+# global_route stops with an error while any overflow is left.
+pin_access
+global_route -congestion_report_file build/route/congestion.rpt -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+report_stage build/route/global_before_repair.rpt
+
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file build/route/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage build/route/global.rpt
+write_db build/route/global.odb
+
+# detailed route
+detailed_route -output_drc build/route/drc.rpt \
+  -save_guide_updates -drc_report_iter_step 10 -verbose 1
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "route: $violations violations are left after detailed routing"
+}
+
+global_connect
+check_supplies
+write_db build/route/route.odb
+
+# timing on extracted wires
+# extract_parasitics drops the router's patches, so it runs after the database is written.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage build/route/route.rpt
