@@ -47,3 +47,13 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - not run
      - 8,368 with scan
      - r03_place_lanes9.rst
+   * - r04
+     - 9
+     - global route (trial, older netlist)
+     - -94.1 (rst_n only; +2.7 elsewhere)
+     - -188.1
+     - -1.1 at FF
+     - none
+     - not run
+     -
+     - r04_backend_trial.rst
