@@ -57,3 +57,13 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - not run
      -
      - r04_backend_trial.rst
+   * - r05
+     - 9
+     - detailed placement
+     - -75.5 (one net; bist +57.3)
+     - -231.0
+     - not reported
+     - 0.52% (placer estimate)
+     - not run
+     -
+     - r05_place_head.rst

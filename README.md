@@ -22,7 +22,7 @@ Each figure names the run that made it (runs/) and the commit it ran on.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | placed setup WNS +65.3 ps, TNS 0 at SS (ideal clocks) | r03, 45c2d9f |
+| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | placed setup WNS +65.3 ps, TNS 0 at SS (ideal clocks) at 45c2d9f; at db79bff func misses by 75.5 ps on one write-data net (bist +57.3 ps), open | r03, r05 |
 | clock, shift | 10 ns | constrained and checked by `signoff --early`; slack not yet measured | r03, 45c2d9f |
 | NoC port budget | 613 ps in and out | in the SDC; `signoff --early` sdc, constrained and exceptions pass | r03, 45c2d9f |
 | fault sideband budget | 425 ps out | in the SDC; `signoff --early` passes | r03, 45c2d9f |
@@ -35,9 +35,13 @@ Each figure names the run that made it (runs/) and the commit it ran on.
 | DRC, LVS, routing | clean | not yet run | |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all pass, no surviving mutant | `make function`, 83895f9 |
 
-The design is **not signed off**. Routing, the clock tree, the full sign-off
-run and the IR analysis have not been run yet. What is open is listed in
-signoff/pending and tb/pending.
+The design is **not signed off**: no full `signoff run` has been made yet.
+The flow runs from RTL to detailed placement in CI. The clock tree, routing,
+fill, GDS and ECO stages exist (`make cts route final eco`), and a first
+trial at LANES 9 reached global routing with no overflow. Gate-level
+simulation, equivalence, crossings, DRC, LVS, power and IR have not been run.
+The block is flat, so no flat-timing script across levels is needed. Misses
+of the project's own checks stand in signoff/pending.
 
 ## Use
 
@@ -49,8 +53,9 @@ the protocol models.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests and generated cases, `signoff run --only lock,design,bench,mutants`, synthesis, floorplan and placement, the floorplan check and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under build/ |
+| `make ci` | the test command: model tests and generated cases, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, the floorplan check, the bump-map check, the scan flush, the four-state reset run of the RTL, the Vt mix and `signoff run --early` on the placed database |
+| `make signoff` | the whole flow to GDS, `signoff run signoff/bitonto_itc.toml`, then the own checks on the final netlist (hours, outside CI) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stages, each saving its database under build/ |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make picture` | the layout picture of the placed database |
 
@@ -62,5 +67,6 @@ Every stage reruns only when the content of its inputs changes.
 - doc/interface.rst: ports, packets, registers and behaviour, the specification for verification
 - doc/floorplan.rst: floorplan, pins, grid, bumps and scan, with their derivations
 - doc/design_review.rst: the review findings and the test or run that covers each
-- doc/model.rst, doc/testbench.rst, doc/protocol_models.rst: verification
+- doc/backend.rst: clock tree, SRAM clock lead, routing, fill, GDS and ECO
+- doc/model.rst, doc/testbench.rst, doc/protocol_models.rst, doc/own_checks.rst: verification
 - runs/: the run table and a record of each run that decided something
