@@ -57,7 +57,7 @@ planned and not yet run.
      - Columns are derived from LANES (ceil(LANES/2) west, floor(LANES/2)
        and the signature memory east) and the south band takes the rest.
      - floorplan stage and the floorplan check in CI
-     - planned
+     - passes at LANES 9
    * - DR5
      - Seeds and signatures loaded, BIST run, then start (or BIST in
        mid-test). BIST leaves zeros, the LFSR sticks at zero, every
