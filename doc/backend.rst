@@ -63,11 +63,11 @@ SRAM clock lead
 
 Each macro clock pin is driven by its own buffer, placed 3 um from the pin.
 That buffer is reached from the free register tree by a chain of BUFx12
-repeaters at most 40 um apart. The chain is needed because the macro clock
-pins load 25 fF each, and the first trial, which fed several macros from one
-tree net over M5, gave clock slews of up to 450 ps at SS. The tree pins near
-the north macros all arrive late, so every chain starts further south,
-nearer the trunk of the tree.
+repeaters at most 40 um apart. The chain is needed because each macro clock
+pin loads 25 fF, and several of them on one long M5 net give clock slews of
+several hundred picoseconds at SS. The tree pins near the north macros all
+arrive late, so every chain starts further south, nearer the trunk of the
+tree.
 
 The tap is chosen in three steps, all at SS on estimated wires:
 
@@ -122,8 +122,9 @@ Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the power
 grid alone. The global router keeps the platform's adjustment of 0.25 on
 M2 to M7 and stops with an error while any overflow is left, so that
 detailed routing never starts on a congested design. The detailed router
-runs with its default settings, and the stage fails if any violation is
-left.
+runs with its default settings. The routed database is written with any
+violations that are left, so that they can be inspected in it, and the
+routing check of sign-off fails on them.
 
 Fill and views
 --------------
@@ -154,3 +155,130 @@ the database, the DEF and the GDS are written under ``build/eco/``.
 
 Results
 -------
+
+The clock latency is taken at the register clock pins with the tree built
+and the wires estimated, as the late arrival at SS and the early arrival at
+FF. Skew is the spread of those arrivals over the 9,040 register leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - mean register latency (ps)
+     - 421.7
+     - 227.5
+   * - register latency, least to most (ps)
+     - 375.5 to 522.0
+     - 208.1 to 307.7
+   * - register latency, 1st to 99th percentile (ps)
+     - 398.2 to 457.4
+     - 217.6 to 242.2
+
+The tree holds 990 buffers from the tree builder, 773 dummy loads, and 66
+buffers in the SRAM chains (54 repeaters and the 12 buffers at the macros).
+Timing repair added 3,533 hold buffers after the tree and 407 after global
+routing, against the 2,200 that were budgeted.
+The extra buffers follow the spread of the register latencies, which the
+tree builder leaves at about 60 ps between the 1st and 99th percentiles and
+146 ps in all.
+
+The slacks below are those of the flow SDC, in which ``scan_en`` is free, so
+that the shift paths get hold repair at the functional clock. The setup WNS
+excludes the two ``rst_n`` paths to the synchronizer, which are described
+under Open issues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - hold TNS at FF (ps)
+   * - after the tree, before repair
+     - 40.5
+     - -69.5
+     - -16,240
+   * - after the tree and repair
+     - 44.3
+     - 2.6
+     - 0
+   * - after global routing, before repair
+     - -1.2
+     - -12.8
+     - -25.8
+   * - after global routing and repair
+     - 2.7
+     - -1.1
+     - -1.1
+
+Global routing finished without overflow in 1 minute, at 17.5% of the
+routing resources and 988,718 um of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - usage (%)
+   * - M2
+     - 15.7
+   * - M3
+     - 28.5
+   * - M4
+     - 14.4
+   * - M5
+     - 22.3
+   * - M6
+     - 5.1
+   * - M7
+     - 12.1
+
+Detailed routing ran for 2 hours 20 minutes on 8 threads, most of it in
+the first three iterations, which pass over the whole block. It left 9
+violations, which no later iteration removed. The process then exited before
+writing the database, so no routed database, final database, GDS or timing on
+extracted wires exists from this run. The script now writes the database
+with whatever violations are left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time (min)
+   * - 0
+     - 18,853
+     - 40
+   * - 1
+     - 2,224
+     - 45
+   * - 2
+     - 1,173
+     - 20
+   * - 3
+     - 26
+     - 8
+   * - 4 to 21
+     - 9 to 11
+     - under 1, or about 5 for a pass over stubborn tiles
+
+Open issues
+-----------
+
+The 9 routing violations are M4 spacing markers between the ``rd_out[0]``
+pin of a macro and the macro directly below it. That pin lies 0.048 um above
+the bottom edge of its macro, and where two macros abut, the wire into it
+cannot keep its spacing to the M4 obstruction of the lower macro. All 9
+abutting pairs show it (lanes 0 and 1 to 3 and 4 in the west column, lanes 5
+to 8 and the expected-signature memory in the east column, and both seed
+store banks). No setting of the router can remove them. Stacked macros must
+be placed with a gap that holds at least the M4 spacing and a wire, covered
+by a placement blockage.
+
+The ``rst_n`` paths to both synchronizer stages missed setup by about 80 ps
+after the tree (94 ps on global routes) in this run. The input delay of
+``rst_n`` counted from the mean clock arrival (about 400 ps at SS), while its
+``set_max_delay`` ignores clock latency. The input delay of ``rst_n`` has
+since been removed from the flow, func and bist constraints, which has not
+yet been through the clock tree.

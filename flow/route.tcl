@@ -46,19 +46,19 @@ report_stage build/route/global.rpt
 write_db build/route/global.odb
 
 # detailed route
+# the database is written with any violations that are left, so that they can
+# be read in it, and the routing check of sign-off fails on them.
 detailed_route -output_drc build/route/drc.rpt \
   -save_guide_updates -drc_report_iter_step 10 -verbose 1
 
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  error "route: $violations violations are left after detailed routing"
-}
+puts "route: [detailed_route_num_drvs] violations left after detailed routing"
 
 global_connect
 check_supplies
 write_db build/route/route.odb
 
 # timing on extracted wires
-# extract_parasitics drops the router's patches, so it runs after the database is written.
+# extract_parasitics drops the router's patches, so it runs after the database
+# is written.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage build/route/route.rpt

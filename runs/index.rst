@@ -49,12 +49,12 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - r03_place_lanes9.rst
    * - r04
      - 9
-     - global route (trial, older netlist)
-     - -94.1 (rst_n only; +2.7 elsewhere)
+     - detailed route, not saved (trial, older netlist)
+     - -94.1 (rst_n only; +2.7 elsewhere), at global route
      - -188.1
      - -1.1 at FF
      - none
-     - not run
+     - 9 router markers (M4 spacing at abutting macros)
      -
      - r04_backend_trial.rst
    * - r05

@@ -67,9 +67,24 @@ paths. ``signoff run --early`` on a placed database still passes lock,
 placement, sdc, constrained and exceptions with that change. The fix has not
 yet been through the clock tree.
 
+Detailed route
+--------------
+
+Detailed routing took 2 h 20 min on 8 threads. Violations fell from 18,853
+after the first iteration to 26 after the fourth and stayed at 9 to 11. The
+9 left are M4 spacing markers at every pair of abutting macros: the
+``rd_out[0]`` pin of the upper macro lies 0.048 um above its bottom edge,
+against the M4 obstruction of the macro below. No router setting removes
+them, so the macro script must leave a gap between stacked macros, covered
+by a placement blockage, and place, clock tree and route must run again.
+
+The router process exited before writing its database, after it had been
+interrupted by hand to skip its last iterations, so this run left no routed
+database. The routing script then stopped on any violation left; it now
+writes the database and prints the count, and sign-off's routing check fails
+on markers.
+
 Not run
 -------
 
-Detailed routing of this trial was still running after 80 minutes (at about
-32 GB) when this record was written, and fill, GDS and the sign-off run
-have not been made.
+Fill, GDS, timing on extracted wires and the sign-off run.
