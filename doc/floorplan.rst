@@ -132,8 +132,13 @@ pins are on one edge, in M4.
      - R0, pins west
      - west of the ingress strip, or flush with the east core edge
 
-Every column hangs from the north core edge and the macros in it abut, so
-the south band takes the height left under the taller column. The 16 um
+Every column hangs from the north core edge with 2.16 um between stacked
+macros, so the south band takes the height left under the taller column. The
+macros may not abut: the lowest read-data pin of each macro lies on M4
+0.048 um above its south edge, and the detailed route of run r04 left an M4
+spacing marker there against the obstruction of the macro below, in every
+stacked pair. 2.16 um is a common multiple of the row height and the M4 and
+M5 pitches, so every macro keeps its pins on tracks. The 16 um
 channel between the seed stores and the west column is the narrowest in
 which rows still get taps, and it carries the seed-store logic. The spine is
 nominally 55 um. The width left east of the east column becomes an ingress
@@ -144,8 +149,8 @@ spine width plus a column height to the voter.
 
 Rows are cut 2 um around each macro. A gap under 14 um between a macro and
 another macro or the core edge would hold rows too short for taps, so the
-script places a hard placement blockage over any such gap. The stacks abut,
-so none is needed at LANES = 7.
+script places a hard placement blockage over any such gap, which covers the
+2.16 um gaps inside every stack.
 
 Pins
 ----

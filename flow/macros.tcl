@@ -65,12 +65,17 @@ if {$east_strip < $channel} {
 }
 
 # stacks from the north edge
+# stacked macros do not abut: the lowest output pin of each macro (M4, 0.048 um
+# above its south edge) breaks M4 spacing against the obstruction of a macro
+# that touches it from below. The gap of 2.16 um keeps every macro's pins on
+# the M4 and M5 tracks and on the row grid, and the blockage below covers it.
+set stack_gap 2.16
 proc stack {column x orientation} {
-  global core_y1 dbu
-  set top $core_y1
+  global core_y1 dbu stack_gap
+  set top [expr {$core_y1 + $stack_gap}]
   foreach inst $column {
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set top [expr {$top - $height}]
+    set top [expr {$top - $stack_gap - $height}]
     place_macro -macro_name [$inst getName] -location [list $x $top] -orientation $orientation
     $inst setPlacementStatus FIRM
   }

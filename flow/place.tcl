@@ -20,6 +20,13 @@ global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven -routabil
 repair_design
 
 detailed_placement
+
+# timing repair on the placed wires
+# repair_design fixes slew, capacitance and fanout only; a long write-data net
+# to the lane buffers missed setup by 75 ps without this (run r05).
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -15,6 +15,7 @@ UTILIZATION = 48.0
 UTILIZATION_TOLERANCE = 1.0
 HALO_UM = 2.0
 MIN_ROW_GAP_UM = 14.0
+MIN_STACK_GAP_UM = 2.16 - 0.001
 CHAINS = 16
 # Chain ends are the west-most flops of their bands. North of the south band
 # the nearest flops stand at the spine's west edge, so an end must lie in the
@@ -146,6 +147,12 @@ def keepouts(block, boxes):
                               b[2] >= region[2] - 0.01 and b[3] >= region[3] - 0.01 for b in blockages)
                 open_gaps += 0 if covered else 1
     check(open_gaps == 0, f"every gap under {MIN_ROW_GAP_UM} um beside a macro is blocked ({open_gaps} open)")
+
+    # a macro's lowest M4 pin lies 0.048 um above its south edge, so no macro
+    # may touch another from below
+    touching = [(a, b) for a in boxes for b in boxes
+                if a is not b and a[0] < b[2] and b[0] < a[2] and 0 <= a[1] - b[3] < MIN_STACK_GAP_UM]
+    check(not touching, f"stacked macros stand at least {MIN_STACK_GAP_UM} um apart ({len(touching)} pairs closer)")
 
 
 def pins(block):
