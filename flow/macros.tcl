@@ -86,34 +86,32 @@ stack $west_column $west_x MY
 stack $east_column $east_x R0
 
 # blockages over gaps
-# a gap under 14 um beside a macro holds rows too short for taps.
+# a gap under 14 um beside a macro holds rows too short for taps. Between two
+# macros the blockage spans only their common edge, since rows beyond it are
+# long enough.
 set min_gap 14.0
 set macros [concat $lane_buffers $seed_stores $signatures]
 set gaps [dict create]
 foreach inst $macros {
   lassign [box_um $inst] x0 y0 x1 y1
-  set south [list [expr {$y0 - $core_y0}] $x0 $core_y0 $x1 $y0]
-  set north [list [expr {$core_y1 - $y1}] $x0 $y1 $x1 $core_y1]
-  set west [list [expr {$x0 - $core_x0}] $core_x0 $y0 $x0 $y1]
-  set east [list [expr {$core_x1 - $x1}] $x1 $y0 $core_x1 $y1]
-  foreach other $macros {
-    lassign [box_um $other] ox0 oy0 ox1 oy1
-    if {$ox0 < $x1 && $ox1 > $x0 && $oy1 <= $y0 && $y0 - $oy1 < [lindex $south 0]} {
-      set south [list [expr {$y0 - $oy1}] $x0 $oy1 $x1 $y0]
-    }
-    if {$ox0 < $x1 && $ox1 > $x0 && $oy0 >= $y1 && $oy0 - $y1 < [lindex $north 0]} {
-      set north [list [expr {$oy0 - $y1}] $x0 $y1 $x1 $oy0]
-    }
-    if {$oy0 < $y1 && $oy1 > $y0 && $ox1 <= $x0 && $x0 - $ox1 < [lindex $west 0]} {
-      set west [list [expr {$x0 - $ox1}] $ox1 $y0 $x0 $y1]
-    }
-    if {$oy0 < $y1 && $oy1 > $y0 && $ox0 >= $x1 && $ox0 - $x1 < [lindex $east 0]} {
-      set east [list [expr {$ox0 - $x1}] $x1 $y0 $ox0 $y1]
+  foreach {size region} [list \
+    [expr {$y0 - $core_y0}] [list $x0 $core_y0 $x1 $y0] \
+    [expr {$core_y1 - $y1}] [list $x0 $y1 $x1 $core_y1] \
+    [expr {$x0 - $core_x0}] [list $core_x0 $y0 $x0 $y1] \
+    [expr {$core_x1 - $x1}] [list $x1 $y0 $core_x1 $y1]] {
+    if {$size > 0.001 && $size < $min_gap} {
+      dict set gaps $region 1
     }
   }
-  foreach gap [list $south $north $west $east] {
-    if {[lindex $gap 0] > 0.001 && [lindex $gap 0] < $min_gap} {
-      dict set gaps [lrange $gap 1 end] 1
+  foreach other $macros {
+    lassign [box_um $other] ox0 oy0 ox1 oy1
+    set gap_y [expr {$y0 - $oy1}]
+    if {$ox0 < $x1 && $ox1 > $x0 && $gap_y > 0.001 && $gap_y < $min_gap} {
+      dict set gaps [list [expr {max($x0, $ox0)}] $oy1 [expr {min($x1, $ox1)}] $y0] 1
+    }
+    set gap_x [expr {$x0 - $ox1}]
+    if {$oy0 < $y1 && $oy1 > $y0 && $gap_x > 0.001 && $gap_x < $min_gap} {
+      dict set gaps [list $ox1 [expr {max($y0, $oy0)}] $x0 [expr {min($y1, $oy1)}]] 1
     }
   }
 }

@@ -2,9 +2,13 @@ include = ["signoff/bitonto_itc.limits.toml", "signoff/bitonto_itc.bumps.toml"]
 design = "design.json"
 patience = 3
 
+# the logic checks can be run on an earlier database with -D stage=place/placed
+[vars]
+stage = "final/bitonto_itc"
+
 [files]
 synth = "build/synth/bitonto_itc.v"
-odb = "build/final/bitonto_itc.odb"
+odb = "build/$stage.odb"
 gds = "build/final/bitonto_itc.gds"
 
 [[mode]]

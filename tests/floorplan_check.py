@@ -135,24 +135,29 @@ def keepouts(block, boxes):
     check(intruders == 0, f"no cell within the {HALO_UM} um macro halo ({intruders} found)")
 
     core = box_um(block, block.getCoreArea())
-    open_gaps = 0
+    regions = []
     for x0, y0, x1, y1 in boxes:
-        # the nearest obstacle south and east: another macro or the core edge
-        south = min([y0 - core[1]] + [y0 - b[3] for b in boxes if b[0] < x1 and b[2] > x0 and b[3] <= y0])
-        east = min([core[2] - x1] + [b[0] - x1 for b in boxes if b[1] < y1 and b[3] > y0 and b[0] >= x1])
-        gaps = [(south, (x0, y0 - south, x1, y0)), (east, (x1, y0, x1 + east, y1))]
-        for size, region in gaps:
-            if 0.06 < size < MIN_ROW_GAP_UM:
-                covered = any(b[0] <= region[0] + 0.01 and b[1] <= region[1] + 0.01 and
-                              b[2] >= region[2] - 0.01 and b[3] >= region[3] - 0.01 for b in blockages)
-                open_gaps += 0 if covered else 1
+        # gaps to the core edge span the macro's side, gaps to another macro their common edge
+        regions += [(y0 - core[1], (x0, core[1], x1, y0)), (core[3] - y1, (x0, y1, x1, core[3])),
+                     (x0 - core[0], (core[0], y0, x0, y1)), (core[2] - x1, (x1, y0, core[2], y1))]
+        for b in boxes:
+            if b[0] < x1 and b[2] > x0 and b[3] <= y0:
+                regions.append((y0 - b[3], (max(x0, b[0]), b[3], min(x1, b[2]), y0)))
+            if b[1] < y1 and b[3] > y0 and b[2] <= x0:
+                regions.append((x0 - b[2], (b[2], max(y0, b[1]), x0, min(y1, b[3]))))
+    open_gaps = 0
+    for size, region in regions:
+        if 0.06 < size < MIN_ROW_GAP_UM:
+            covered = any(b[0] <= region[0] + 0.01 and b[1] <= region[1] + 0.01 and
+                          b[2] >= region[2] - 0.01 and b[3] >= region[3] - 0.01 for b in blockages)
+            open_gaps += 0 if covered else 1
     check(open_gaps == 0, f"every gap under {MIN_ROW_GAP_UM} um beside a macro is blocked ({open_gaps} open)")
 
     # a macro's lowest M4 pin lies 0.048 um above its south edge, so no macro
     # may touch another from below
     touching = [(a, b) for a in boxes for b in boxes
                 if a is not b and a[0] < b[2] and b[0] < a[2] and 0 <= a[1] - b[3] < MIN_STACK_GAP_UM]
-    check(not touching, f"stacked macros stand at least {MIN_STACK_GAP_UM} um apart ({len(touching)} pairs closer)")
+    check(not touching, f"stacked macros stand at least {MIN_STACK_GAP_UM:.2f} um apart ({len(touching)} pairs closer)")
 
 
 def pins(block):

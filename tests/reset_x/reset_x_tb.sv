@@ -60,8 +60,13 @@ module reset_x_tb;
     errors++;
   endtask
 
+  // $isunknown is only given variables. Given a concatenation, Icarus 13 also
+  // reads the stale bits above its width in the last 32-bit word and can report
+  // an unknown that is not there.
   task automatic expect_known(string phase);
-    logic [4:0] control;
+    logic [4:0]   control;
+    logic [281:0] flit;
+    logic [15:0]  fault;
     control = {noc_rx_stop, noc_tx_valid, fault_valid, mbist_done, mbist_fail};
     if ($isunknown(control)) begin
       report($sformatf("%s: control outputs are %b (noc_rx_stop, noc_tx_valid, fault_valid, mbist_done, mbist_fail)",
@@ -69,11 +74,13 @@ module reset_x_tb;
     end
     if (noc_tx_valid === 1'b1) begin
       replies++;
-      if ($isunknown({noc_tx_hdr, noc_tx_data})) begin
+      flit = {noc_tx_hdr, noc_tx_data};
+      if ($isunknown(flit)) begin
         report($sformatf("%s: an egress flit has unknown bits, header %h", phase, noc_tx_hdr));
       end
     end
-    if (fault_valid === 1'b1 && $isunknown({fault_kind, fault_core, fault_pattern})) begin
+    fault = {fault_kind, fault_core, fault_pattern};
+    if (fault_valid === 1'b1 && $isunknown(fault)) begin
       report($sformatf("%s: a fault report has unknown fields", phase));
     end
   endtask
