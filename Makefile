@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place picture cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist ci clean FORCE
+.PHONY: all synth floorplan place picture cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist bad-inputs ci clean FORCE
 all: place
 
 # content stamps
@@ -179,7 +179,11 @@ own-checks: $(DESIGN_DB)
 reset-x-netlist: $(DESIGN_DB)
 	tests/reset_x/run.sh $(DESIGN_DB)
 
-ci: model-test function check bumps-check own-checks early
+# own checks on damaged inputs
+bad-inputs: build/place/placed.odb
+	tests/bad_inputs/run.sh
+
+ci: model-test function check bumps-check own-checks reset-x-netlist bad-inputs early
 
 clean:
 	rm -rf build/*

@@ -124,6 +124,50 @@ are not counted. It fails when SLVT cells exceed 35% of the count. A database
 is read through OpenROAD's Python, so the script starts itself again under
 ``openroad`` when it is given an ``.odb``.
 
+Failure on bad inputs
+---------------------
+
+``make bad-inputs`` runs ``tests/bad_inputs/run.sh`` on the placed database.
+The script damages a copy of the input of each check, runs the check on the
+copy and passes only when the check exits non-zero with the message in the
+table below. Each check is first run on the undamaged input, where it must
+pass (the floorplan check only in the two items that are damaged), so the
+expected message can only come from the damage. The run fails when a tool or
+an input is missing, when a damage cannot be made and when a check passes on
+its damaged input. The copies are written under ``build/bad_inputs``, or under
+the folder named by ``WORK``. The run takes about 70 s on the placed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - check
+     - damage
+     - expected message
+   * - floorplan check
+     - the macro of ``lane[1]`` is moved up by 2.16 um, against ``lane[0]``
+     - ``FAIL: stacked macros stand at least ... (1 pairs closer)``
+   * - floorplan check
+     - the pin of ``noc_tx_valid`` is moved to the middle of the west edge
+     - ``FAIL: NoC and fault ports on the south edge ... (misplaced: noc_tx_valid)``
+   * - threshold-voltage mix
+     - every RVT and LVT cell of the placed netlist is renamed to SLVT
+     - ``FAIL: vt mix: SLVT is 100.0% of N cells, above 35%``
+   * - scan flush
+     - the SI pin of the first scan flop in the netlist is connected to ``scan_en``
+     - ``FAIL: scan chains: chain N starts at port scan_en``
+   * - scan flush
+     - the SE pin of the first scan flop in the netlist is tied to 0
+     - ``FAIL: scan flush: N of 16 chains mismatch``
+   * - reset from unknown state
+     - the reset of the ``noc_tx_valid`` register is removed from a copy of the RTL,
+       which the script reads through ``RTL``
+     - ``in reset: control outputs are 1x000``, followed by ``FAIL: reset X``
+   * - generated cases
+     - one digit of ``tests/cases/basic/expect.hex`` is changed in a copy of the
+       cases, next to a copy of the model and a link to the script
+     - ``diff -r ... tests/cases/basic/expect.hex``
+
 Not covered
 -----------
 

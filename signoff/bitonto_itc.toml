@@ -49,3 +49,14 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "asynchronous reset, released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer, so that the tester drives the block reset from rst_n directly; rst_n is held static while the chains shift and capture"
+
+[[allow]]
+what = "unread_input"
+names = ["noc_rx_hdr[0]", "noc_rx_hdr[13]", "noc_rx_hdr[14]", "noc_rx_hdr[15]", "noc_rx_hdr[16]"]
+reason = "the group field (bits 16:13) and the last bit (bit 0) of the header belong to stimulus flits, which only leave the block; ingress kinds send them as 0 and they are ignored on receipt"

@@ -1,0 +1,130 @@
+#!/usr/bin/env bash
+# Usage: tests/bad_inputs/run.sh
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+work=$(realpath -m "${WORK:-build/bad_inputs}")
+floorplan=build/floorplan/floorplan.odb
+placed=build/place/placed.odb
+openroad=(openroad -no_init -threads 4 -exit)
+failed=()
+
+fail() {
+  echo "FAIL: bad inputs: $*"
+  exit 1
+}
+
+# A damage that can't be made stops the run, because the check would then be
+# run on an undamaged input and could fail for another reason.
+changed() {
+  local original=$1 damaged=$2 what=$3
+  [[ -s $damaged ]] || fail "$what: $damaged was not written"
+  cmp -s "$original" "$damaged" && fail "$what: $damaged is the same as $original"
+  return 0
+}
+
+# the command must exit non-zero and print a line that matches the pattern
+expect() {
+  local case=$1 pattern=$2 log=$work/$1.log
+  shift 2
+  timeout 300 "$@" > "$log" 2>&1
+  local status=$?
+  if [[ $status -eq 0 ]]; then
+    echo "FAIL: $case: the check passed on the damaged input (see $log)"
+    failed+=("$case")
+  elif ! grep -Eq "$pattern" "$log"; then
+    echo "FAIL: $case: the check stopped with status $status but without the expected message (see $log)"
+    failed+=("$case")
+  else
+    echo "expected failure seen: $case"
+  fi
+}
+
+for tool in openroad python3 perl yosys iverilog vvp timeout cmp realpath; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+for file in $floorplan $placed; do
+  [[ -f $file ]] || fail "$file not found"
+done
+mkdir -p "$work" || fail "can't make $work"
+
+# floorplan check
+rm -f "$work"/*.odb "$work"/*.log
+"${openroad[@]}" -python tests/floorplan_check.py $floorplan $placed > "$work/floorplan_undamaged.log" 2>&1
+for item in "stacked macros stand at least" "NoC and fault ports on the south edge"; do
+  grep -q "^pass: $item" "$work/floorplan_undamaged.log" \
+    || fail "the undamaged $placed does not pass \"$item\" (see $work/floorplan_undamaged.log)"
+done
+
+for damage in stack port; do
+  "${openroad[@]}" -python tests/bad_inputs/damage_db.py $damage $placed "$work/$damage.odb" > "$work/damage_$damage.log" 2>&1 \
+    || fail "could not damage $placed (see $work/damage_$damage.log)"
+  changed $placed "$work/$damage.odb" "$damage damage"
+done
+expect floorplan_stacked_macros_abut "^FAIL: stacked macros stand at least .* \(1 pairs closer\)" \
+  "${openroad[@]}" -python tests/floorplan_check.py $floorplan "$work/stack.odb"
+expect floorplan_port_on_west_edge "^FAIL: NoC and fault ports on the south edge.*\(misplaced: noc_tx_valid\)" \
+  "${openroad[@]}" -python tests/floorplan_check.py $floorplan "$work/port.odb"
+
+# netlist of the placed design
+printf 'read_db {%s}\nwrite_verilog {%s}\n' "$(realpath $placed)" "$work/placed.v" > "$work/netlist.tcl"
+"${openroad[@]}" "$work/netlist.tcl" > "$work/netlist.log" 2>&1 || fail "could not write a netlist from $placed (see $work/netlist.log)"
+[[ -s $work/placed.v ]] || fail "$work/placed.v was not written"
+
+# threshold-voltage mix
+python3 tests/vt_mix.py "$work/placed.v" > "$work/vt_mix_undamaged.log" 2>&1 \
+  || fail "vt mix fails on the undamaged netlist (see $work/vt_mix_undamaged.log)"
+sed -E 's/^(\s*\w+_ASAP7_75t_)(R|L)(\s)/\1SL\3/' "$work/placed.v" > "$work/all_slvt.v"
+changed "$work/placed.v" "$work/all_slvt.v" "SLVT netlist"
+grep -qE '^\s*\w+_ASAP7_75t_(R|L)\s' "$work/all_slvt.v" && fail "RVT or LVT cells are left in $work/all_slvt.v"
+expect vt_mix_all_slvt "^FAIL: vt mix: SLVT is 100\.0% of [0-9]+ cells, above 35%" \
+  python3 tests/vt_mix.py "$work/all_slvt.v"
+
+# scan flush
+WORK="$work/scan_flush_undamaged" tests/scan_flush/run.sh "$work/placed.v" > "$work/scan_flush_undamaged.log" 2>&1 \
+  || fail "scan flush fails on the undamaged netlist (see $work/scan_flush_undamaged.log)"
+perl -0pe 's/(\n\s*SDFH\w+\s[^;]*?\.SI\()[^)]*\)/${1}scan_en)/' "$work/placed.v" > "$work/si_on_scan_en.v"
+changed "$work/placed.v" "$work/si_on_scan_en.v" "SI rewiring"
+[[ $(grep -c '\.SI(scan_en)' "$work/si_on_scan_en.v") -eq 1 ]] || fail "not exactly one SI pin on scan_en in $work/si_on_scan_en.v"
+expect scan_flush_si_on_scan_en "^FAIL: scan chains: chain [0-9]+ starts at port scan_en$" \
+  env WORK="$work/scan_flush_si" tests/scan_flush/run.sh "$work/si_on_scan_en.v"
+
+perl -0pe 's/(\n\s*SDFH\w+\s[^;]*?\.SE\()[^)]*\)/${1}1\x27b0)/' "$work/placed.v" > "$work/se_tied_low.v"
+changed "$work/placed.v" "$work/se_tied_low.v" "SE tie"
+[[ $(grep -c "\.SE(1'b0)" "$work/se_tied_low.v") -eq 1 ]] || fail "not exactly one SE pin tied low in $work/se_tied_low.v"
+expect scan_flush_se_tied_low "^FAIL: scan flush: [0-9]+ of 16 chains mismatch$" \
+  env WORK="$work/scan_flush_se" tests/scan_flush/run.sh "$work/se_tied_low.v"
+
+# reset from unknown state
+WORK="$work/reset_x_undamaged" tests/reset_x/run.sh > "$work/reset_x_undamaged.log" 2>&1 \
+  || fail "reset X fails on the undamaged RTL (see $work/reset_x_undamaged.log)"
+rm -rf "$work/rtl"
+cp -r rtl "$work/rtl" || fail "can't copy rtl to $work/rtl"
+perl -0pi -e 's/if \(rst\) begin\s*noc_tx_valid <= 1\x27b0;\s*end else begin\s*(noc_tx_valid <= [^;]*;)\s*end/$1/' "$work/rtl/noc_egress.sv"
+changed rtl/noc_egress.sv "$work/rtl/noc_egress.sv" "reset removal"
+grep -q "noc_tx_valid <= 1'b0" "$work/rtl/noc_egress.sv" && fail "noc_tx_valid still has its reset in $work/rtl/noc_egress.sv"
+expect reset_x_no_tx_valid_reset "in reset: control outputs are 1x000 " \
+  env WORK="$work/reset_x" RTL="$work/rtl" tests/reset_x/run.sh
+
+# generated cases
+# The script finds the cases from its own path, so a folder that holds a link
+# to it, a copy of the model and a damaged copy of the cases is run instead.
+tree=$work/model_tree
+rm -rf "$tree"
+mkdir -p "$tree/tests/model" "$tree/tests/cases"
+ln -s "$root/tests/model/check_generated.sh" "$tree/tests/model/check_generated.sh"
+cp -r model "$tree/model" && rm -rf "$tree/model/__pycache__" && cp -r tests/cases/. "$tree/tests/cases/" \
+  || fail "can't copy the model and cases to $tree"
+tests/model/check_generated.sh > "$work/model_undamaged.log" 2>&1 \
+  || fail "the committed cases do not match the model (see $work/model_undamaged.log)"
+sed -i -E '2{s/0$/1/;t;s/.$/0/}' "$tree/tests/cases/basic/expect.hex"
+changed tests/cases/basic/expect.hex "$tree/tests/cases/basic/expect.hex" "case damage"
+expect model_case_changed "^diff -r .* tests/cases/basic/expect\.hex$" \
+  "$tree/tests/model/check_generated.sh"
+
+if [[ ${#failed[@]} -gt 0 ]]; then
+  echo "FAIL: bad inputs: ${#failed[@]} cases did not fail as expected: ${failed[*]}"
+  exit 1
+fi
+echo "PASS: bad inputs"
