@@ -115,7 +115,9 @@ proc clock_buffer {name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::clock_buffer] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  # the net may not share the instance's name, since a Verilog netlist would
+  # then declare one name twice
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $inst
