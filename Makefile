@@ -129,8 +129,11 @@ build/eco/bitonto_itc.odb: build/stamps/eco.sum
 	time $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null
 
 # full sign-off of the final database, then the own checks on the final netlist
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: build/final/bitonto_itc.gds build/kit/fakeram_256x64.lib
-	signoff run signoff/bitonto_itc.toml -j $(THREADS); \
+	signoff run signoff/bitonto_itc.toml -j $(THREADS) $(SIGNOFF_ARGS); \
 	status=$$?; \
 	$(MAKE) --no-print-directory own-checks reset-x-netlist DESIGN_DB=build/final/bitonto_itc.odb || status=1; \
 	exit $$status
