@@ -280,3 +280,13 @@ band becomes a chain that runs east along the lower half of the band and
 back west along the upper half, so its ends lie at the west edge next to its
 own scan_in and scan_out pins. Chains differ in length by at most one flop,
 and SDFH has only QN, so every chain inverts at each stage.
+
+Port buffers
+------------
+
+Once the chains are stitched, every input and output port that switches gets
+a BUFx4_ASAP7_75t_L of its own, placed with the rest of the logic, so that
+no port drives or is driven by a flop or gate deep inside the block.
+``buffer_ports`` skips ``scan_mode``, which the flow constraints hold at 0 by
+case analysis, so its buffer is inserted by hand. The clock port is left to
+the tree, whose first cell is a buffer.

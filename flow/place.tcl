@@ -14,6 +14,14 @@ global_placement -density 0.60 -pad_left 1 -pad_right 1
 source flow/scan.tcl
 stitch_scan_chains 16
 
+# port buffers
+# every switching port gets a buffer of its own, after stitching, so that the
+# chain ends are buffered too. buffer_ports skips scan_mode, which the flow
+# constraints hold by case analysis, so it gets its buffer by hand, with
+# names given, since insert_buffer crashed while making its own.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+insert_buffer -net scan_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
 # timed placement
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
 
