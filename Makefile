@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place picture cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist bad-inputs ci clean FORCE
+.PHONY: all synth floorplan place picture picture-final ir-map cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist bad-inputs ci clean FORCE
 all: place
 
 # content stamps
@@ -82,6 +82,17 @@ build/stamps/picture.sum: build/place/placed.odb
 build/place/placed.png: build/stamps/picture.sum
 	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -gui -exit -log $(@D)/picture.log flow/picture.tcl > /dev/null
 
+# layout picture of the final database, without the M8 and M9 mesh
+INPUTS_picture_final := build/final/bitonto_itc.gds flow/picture.tcl
+
+picture-final: build/final/bitonto_itc.png
+
+build/stamps/picture_final.sum: build/final/bitonto_itc.gds
+
+build/final/bitonto_itc.png: build/stamps/picture_final.sum
+	PICTURE_DB=build/final/bitonto_itc.odb PICTURE_OUT=$@ PICTURE_HIDE="M8 M9" PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(THREADS) -gui -exit -log $(@D)/picture.log flow/picture.tcl > /dev/null
+
 # clock tree, SRAM clock lead, and repair at both corners
 INPUTS_cts := build/place/placed.odb constraints/flow.sdc flow/setup.tcl flow/cts.tcl
 
@@ -118,7 +129,7 @@ build/final/bitonto_itc.gds: build/stamps/final.sum
 
 # scripted ECO on the routed database, from the parasitics of the last sign-off run
 SIGNOFF_PARASITICS := $(foreach corner,SS FF,build/signoff/bitonto_itc/parasitics/$(corner).spef)
-INPUTS_eco := build/final/bitonto_itc.odb $(SIGNOFF_PARASITICS) constraints/flow.sdc flow/setup.tcl flow/eco.tcl flow/stream.tcl
+INPUTS_eco := build/final/bitonto_itc.odb $(SIGNOFF_PARASITICS) $(wildcard build/signoff/bitonto_itc/timing/*/*/hold.rpt) constraints/flow.sdc flow/setup.tcl flow/eco.tcl flow/stream.tcl
 
 eco: build/eco/bitonto_itc.odb
 
@@ -133,10 +144,18 @@ build/eco/bitonto_itc.odb: build/stamps/eco.sum
 SIGNOFF_ARGS ?=
 
 signoff: build/final/bitonto_itc.gds build/kit/fakeram_256x64.lib
-	signoff run signoff/bitonto_itc.toml -j $(THREADS) $(SIGNOFF_ARGS); \
-	status=$$?; \
-	$(MAKE) --no-print-directory own-checks reset-x-netlist DESIGN_DB=build/final/bitonto_itc.odb || status=1; \
-	exit $$status
+	status=0; own=pass; \
+	signoff run signoff/bitonto_itc.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee build/signoff.log || status=1; \
+	$(MAKE) --no-print-directory own-checks reset-x-netlist DESIGN_DB=build/final/bitonto_itc.odb || own=fail; \
+	$(MAKE) --no-print-directory check ir-map || own=fail; \
+	verdict=$$(grep -E '^SIGNOFF ' build/signoff.log | tail -n 1); \
+	echo "VERDICT: $${verdict:-signoff printed no verdict}; own checks: $$own"; \
+	[[ $$status -eq 0 && $$own == pass && -n $$verdict ]]
+
+# IR drop map at 1.25 times the load, from the voltage files of the last sign-off run,
+# whose power runs at the SS corner's 0.63 V
+ir-map:
+	python3 tests/ir_map.py build/signoff/bitonto_itc/ir 0.63 build/signoff/ir_map.png
 
 # run-time copies of the macro Liberty files for power and IR, without their placeholder energies
 MACRO_LIBS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)

@@ -123,6 +123,40 @@ changed tests/cases/basic/expect.hex "$tree/tests/cases/basic/expect.hex" "case 
 expect model_case_changed "^diff -r .* tests/cases/basic/expect\.hex$" \
   "$tree/tests/model/check_generated.sh"
 
+# IR drop map
+# CI has no sign-off run, so the undamaged input is a small pair of voltage
+# files in the format of sign-off's ir check: 0.5% of drop on each rail,
+# 0.625% at 1.25 times the load.
+ir=$work/ir_undamaged
+rm -rf "$work"/ir_*
+mkdir -p "$ir" || fail "can't make $ir"
+{
+  echo "Instance,Terminal,Layer,X location,Y location,Voltage"
+  echo "u_a,VDD,M1,1.0000,1.0000,0.630000"
+  echo "u_b,VDD,M1,3.0000,1.0000,0.626850"
+  echo "u_c,VDD,M1,1.0000,5.0000,0.628000"
+} > "$ir/VDD.voltage.csv"
+{
+  echo "Instance,Terminal,Layer,X location,Y location,Voltage"
+  echo "u_a,VSS,M1,1.0000,1.0000,0.000000"
+  echo "u_b,VSS,M1,3.0000,1.0000,0.003150"
+  echo "u_c,VSS,M1,1.0000,5.0000,0.002000"
+} > "$ir/VSS.voltage.csv"
+python3 tests/ir_map.py "$ir" 0.63 "$ir/map.png" > "$work/ir_map_undamaged.log" 2>&1 \
+  || fail "the IR map fails on the undamaged voltage files (see $work/ir_map_undamaged.log)"
+for damage in high unread; do
+  mkdir -p "$work/ir_$damage"
+  cp "$ir"/*.csv "$work/ir_$damage/"
+done
+sed -i 's/^u_b,VDD,M1,3.0000,1.0000,0.626850$/u_b,VDD,M1,3.0000,1.0000,0.610000/' "$work/ir_high/VDD.voltage.csv"
+changed "$ir/VDD.voltage.csv" "$work/ir_high/VDD.voltage.csv" "IR drop above the bar"
+sed -i 's/^u_c,VSS,M1,1.0000,5.0000,0.002000$/u_c,VSS,M1,1.0000,5.0000,0.002 V/' "$work/ir_unread/VSS.voltage.csv"
+changed "$ir/VSS.voltage.csv" "$work/ir_unread/VSS.voltage.csv" "unreadable voltage"
+expect ir_map_drop_above_bar "^FAIL ir_map: VDD 3\.968%, VSS 0\.625% at 1\.25 x load, bar 3\.0%" \
+  python3 tests/ir_map.py "$work/ir_high" 0.63 "$work/ir_high/map.png"
+expect ir_map_unreadable_line "^FAIL ir_map: .*VSS\.voltage\.csv:4: cannot read" \
+  python3 tests/ir_map.py "$work/ir_unread" 0.63 "$work/ir_unread/map.png"
+
 if [[ ${#failed[@]} -gt 0 ]]; then
   echo "FAIL: bad inputs: ${#failed[@]} cases did not fail as expected: ${failed[*]}"
   exit 1
