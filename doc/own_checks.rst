@@ -1,9 +1,12 @@
 BITONTO-ITC checks outside sign-off
 ===================================
 
-Three targets of BITONTO-ITC are not measured by ``signoff``: every scan chain
-must shift, no control output may be unknown after reset, and SLVT cells may
-make up at most 35% of the standard cells. Each is held by a short script of
+Four targets of BITONTO-ITC are not measured by ``signoff``: every scan chain
+must shift, no control output may be unknown after reset, SLVT cells may
+make up at most 35% of the standard cells, and the static drop must stay
+within 3% of the supply at 1.25 times the load, drawn as a map. (The
+utilization and the other floorplan targets are held by
+``tests/floorplan_check.py``, described in the floorplan document.) Each is held by a short script of
 the project. A script prints one line that starts with ``PASS`` or ``FAIL`` and
 exits non-zero on failure. It also fails when a tool or an input file is
 missing, when a netlist line cannot be parsed and when a simulation runs out of
@@ -25,6 +28,9 @@ time.
    * - threshold-voltage mix
      - ``python3 tests/vt_mix.py DESIGN``
      - 1 s (netlist), 3 s (database)
+   * - IR drop map
+     - ``python3 tests/ir_map.py IR_DIR 0.63 OUT.png`` (``make ir-map``)
+     - 20 s (final design)
 
 DESIGN is a flat netlist (``.v``) or an OpenROAD database (``.odb``), from
 which the scripts write a netlist with ``write_verilog``. The simulations
@@ -124,6 +130,27 @@ are not counted. It fails when SLVT cells exceed 35% of the count. A database
 is read through OpenROAD's Python, so the script starts itself again under
 ``openroad`` when it is given an ``.odb``.
 
+IR drop map
+-----------
+
+``tests/ir_map.py`` reads the ``VDD.voltage.csv`` and ``VSS.voltage.csv``
+files that the ir check of ``signoff run`` leaves in its ``ir`` folder, one
+row for each supply pin of each instance (instance, terminal, layer, x and y
+in um, voltage). The drop of a VDD pin is the supply less its voltage, that
+of a VSS pin its voltage. The static drop is linear in the load, so each
+drop is multiplied by 1.25 and compared with the specification's 3%. The
+supply is given on the command line: sign-off's power and IR run at the SS
+corner, whose supply is 0.63 V. The picture shows VDD on the left and VSS
+on the right, north up, each 2 um tile in the colour of its worst pin: dark
+blue for no drop through cyan, green and yellow to red at 3%, white above
+3%, and grey where no pin lies (the macros and the margin). A bar on the
+right gives the scale. The script fails on a missing or empty file, a
+header without the x, y and voltage columns, and any row it cannot read.
+
+The worst drop equals sign-off's ir figure times 1.25, since both come from
+the same voltages (checked on run r08: 2.9022% and 3.0771% in sign-off,
+3.628% and 3.846% in the map).
+
 Failure on bad inputs
 ---------------------
 
@@ -135,7 +162,9 @@ pass (the floorplan check only in the two items that are damaged), so the
 expected message can only come from the damage. The run fails when a tool or
 an input is missing, when a damage cannot be made and when a check passes on
 its damaged input. The copies are written under ``build/bad_inputs``, or under
-the folder named by ``WORK``. The run takes about 70 s on the placed design.
+the folder named by ``WORK``. The run takes about 2 min on the placed design. The IR map has no sign-off
+run to read in CI, so its undamaged input is a small pair of files written
+by the script in sign-off's format.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +196,13 @@ the folder named by ``WORK``. The run takes about 70 s on the placed design.
      - one digit of ``tests/cases/basic/expect.hex`` is changed in a copy of the
        cases, next to a copy of the model and a link to the script
      - ``diff -r ... tests/cases/basic/expect.hex``
+   * - IR drop map
+     - in a three-pin pair of voltage files that passes at 0.625%, one VDD
+       pin is set to 0.610 V
+     - ``FAIL ir_map: VDD 3.968%, VSS 0.625% at 1.25 x load, bar 3.0%``
+   * - IR drop map
+     - in the same pair, one VSS voltage is written as ``0.002 V``
+     - ``FAIL ir_map: ... VSS.voltage.csv:4: cannot read ...``
 
 Not covered
 -----------

@@ -67,3 +67,37 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - not run
      -
      - r05_place_head.rst
+   * - r06
+     - 9
+     - detailed route, stopped by the machine at iteration 2
+     - -9.8 at global route (flow constraints)
+     -
+     - -4.1 at global route
+     - none
+     - 1,308 router violations at iteration 2
+     -
+     - r06_first_pass.rst
+   * - r07
+     - 9
+     - global route (port buffers)
+     - -2.4 at global route (flow constraints)
+     - -18.7
+     - +4.4 at global route
+     - none
+     - not run
+     -
+     - r07_port_buffers.rst
+   * - r08
+     - 9
+     - GDS and full sign-off (SIGNOFF FAIL: ir, slack, clocks, electrical)
+     - -4.9 (sign-off, SS)
+     - -30.8 (sign-off, SS)
+     - -5.7 (sign-off, FF)
+     - none
+     - 0 router violations; drc check passes
+     - 9,168 (64,200 cells)
+     - r08_first_full_pass.rst
+
+``signoff.csv`` holds the main figures of the last full sign-off run, written
+by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is
+generated and is not edited by hand.

@@ -2,14 +2,15 @@ include = ["signoff/bitonto_itc.limits.toml", "signoff/bitonto_itc.bumps.toml"]
 design = "design.json"
 patience = 3
 
-# the logic checks can be run on an earlier database with -D stage=place/placed
+# the logic checks can be run on an earlier database with -D stage=place/placed,
+# and the whole run on the ECO database with -D stage=eco/bitonto_itc
 [vars]
 stage = "final/bitonto_itc"
 
 [files]
 synth = "build/synth/bitonto_itc.v"
 odb = "build/$stage.odb"
-gds = "build/final/bitonto_itc.gds"
+gds = "build/$stage.gds"
 
 [[mode]]
 name = "func"
