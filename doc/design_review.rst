@@ -8,7 +8,7 @@ plans, and the design's own hazards. Each finding below was shown with a
 failing case. A second reading of the plan added DR11 to DR13. The status
 column says whether the covering test or run exists and passes on the design
 as it stands (bench runs in ``signoff run --only lock,design,bench``), or is
-planned and not yet run.
+planned and not yet run. A run's entry says what it measured.
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +95,12 @@ planned and not yet run.
        mode.
      - medium
      - func puts no case analysis on the BIST select, and bist holds it at 1.
-     - sign-off timing in func and bist, with a path through a wrapper
-       multiplexer select in the run record
-     - planned
+     - sign-off timing in func and bist, run r08: both modes are timed with
+       the select free in func, and the worst setup path of each, from the
+       BIST element counter through the wrapper multiplexers to the lane 7
+       write data, stands in the run record
+     - run; the select paths are timed, and the worst misses setup by
+       4.9 ps before the ECO stage
    * - DR9
      - Drain window at SS. The fakeram Liberty's own clock power plus the
        estimates, and 15 bump sites on a die equal to the core, give about
@@ -106,16 +109,22 @@ planned and not yet run.
      - Macros count at exactly the estimates (power analysis on Liberty
        copies without internal power). The die is chosen with the bump
        array, and strap density follows the load.
-     - sign-off IR at the drain window; IR map at 1.25 times the load
-     - planned
+     - sign-off power and IR at the drain window, run r08 (78.2 mW, of
+       which the macro estimates are 36.2 mW), and the IR map at 1.25 times
+       the load
+     - fails: 3.63% (VDD) and 3.85% (VSS) at 1.25 times the load against
+       3%, in a strip beside the east macro stack; open
    * - DR10
      - ``scan_en`` held at 0 in func and bist and at 1 in shift. The
        scan-enable network is then never timed, and sign-off rejects an
        inserted enable that keeps one value in every mode.
      - medium
      - shift holds only ``scan_mode`` at 1 and leaves ``scan_en`` free.
-     - sign-off timing in shift
-     - planned
+     - sign-off timing in shift, run r08: 29,863 endpoints timed with
+       ``scan_en`` free, setup +2.179 ns at SS; hold -5.7 ps at FF on two
+       scan inputs
+     - run; the scan-enable network is timed, and two scan inputs miss
+       hold by 5.7 ps before the ECO stage
    * - DR11
      - A core stops taking stimulus. Its copies back up, the router holds
        ``noc_tx_stop``, and the watchdog, paused by stop, never expires,

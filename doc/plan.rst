@@ -250,3 +250,14 @@ model-checked in Murphi (see the protocol models document).
 
 The block is signed off by ``signoff run signoff/bitonto_itc.toml`` in the
 three modes at the SS and FF corners.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cb71ecf, the last commit that changed
+``rtl/``. The first full pass to GDS and sign-off (run r08) called for no
+RTL change: the bench, coverage, mutants, gate-level simulation,
+equivalence and RTL-to-netlist checks all passed on its final netlist, and
+its timing misses are a few picoseconds on paths that the ECO stage repairs.
+A later RTL change needs a reason from a report, a review or a failing test,
+and its run record gives the figures before and after it.

@@ -14,34 +14,47 @@ with LANES + 3 SRAM macros. The RTL is SystemVerilog, synthesis is
 OpenROAD-flow-scripts, and the floorplan, pins, power grid, scan and
 placement are the project's own OpenROAD stages.
 
-![placed layout at LANES 9](runs/r03_placed_lanes9.png)
+![routed layout, run r08](runs/r08_routed.png)
 
 ## Targets and results
 
-Each figure names the run that made it (runs/) and the commit it ran on.
+Each figure names the run that made it (runs/) and the commit of its flow
+files. Run r08 is the first full pass: flow files of 1ab864c, sign-off with
+the Makefile of 464f222.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | placed setup WNS +65.3 ps, TNS 0 at SS (ideal clocks) at 45c2d9f; at db79bff func misses by 75.5 ps on one write-data net (bist +57.3 ps), open | r03, r05 |
-| clock, shift | 10 ns | constrained and checked by `signoff --early`; slack not yet measured | r03, 45c2d9f |
-| NoC port budget | 613 ps in and out | in the SDC; `signoff --early` sdc, constrained and exceptions pass | r03, 45c2d9f |
-| fault sideband budget | 425 ps out | in the SDC; `signoff --early` passes | r03, 45c2d9f |
-| sustained vote rate | one slice every LANES cycles | 9.000 cycles a slice (LANES 9) | bench workload run, 83895f9 |
-| backlog drain | one slice a cycle | 1.000 cycle a slice | bench workload run, 83895f9 |
-| SLVT share | at most 35% of cells | 22.2% at synthesis | r03, 45c2d9f |
-| utilization | 48% at the floorplan | 47.6% | r03, 45c2d9f |
-| cells | about 52,000 | 57,474 at LANES 9 (10% over) | r03, 45c2d9f |
-| static IR drop | 3% per rail at 1.25 times the peak | not yet run | |
-| DRC, LVS, routing | clean | not yet run | |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all pass, no surviving mutant | `make function`, 83895f9 |
+| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | sign-off setup WNS -4.9 ps at SS (14 endpoints, TNS -30.8 ps), hold WNS -5.7 ps at FF (2 endpoints); open | r08, 1ab864c |
+| clock, shift | 10 ns | setup +2.179 ns at SS; hold -5.7 ps at FF on two scan inputs; open | r08, 1ab864c |
+| placed setup, 5% of the period | at least -47 ps at SS | +44.1 ps in func and bist, TNS 0 (ideal clocks) | r08, 1ab864c |
+| NoC port budget | 613 ps in and out | in the mode SDCs; sign-off sdc, constrained, exceptions and clocks (port skew 79.7 ps) judged | r08, 1ab864c |
+| fault sideband budget | 425 ps out | in the mode SDCs; sign-off sdc passes | r08, 1ab864c |
+| sustained vote rate | one slice every LANES cycles | 9 cycles a slice (LANES 9) | r08 bench, 1ab864c |
+| backlog drain | one slice a cycle | 1 cycle a slice | r08 bench, 1ab864c |
+| power, drain window at SS | not bounded | 78.2 mW, of which macro estimates 36.2 mW | r08, 1ab864c |
+| static IR drop | 3% per rail at 1.25 times the peak | VDD 3.63%, VSS 3.85%; open | r08, 1ab864c |
+| slew | Liberty's 320 ps | 189 pins over, worst 471 ps at SS; open | r08, 1ab864c |
+| clock slew | 60 ps | one register clock pin at 163.8 ps (TT); open | r08, 1ab864c |
+| DRC, LVS, routing | clean | sign-off drc, lvs and routing pass; 0 router violations | r08, 1ab864c |
+| SLVT share | at most 35% of cells | 16.3% of 64,200 cells | r08, 1ab864c |
+| utilization | 48% at the floorplan | 47.6% (49.4% of the core with all repairs) | r08, 1ab864c |
+| cells | about 52,000 | 57,523 at synthesis at LANES 9 (10.6% over) | r08, 1ab864c |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | all pass; lines 99.0%, branches 98.2%, mutants 100% and 100% | r08, 1ab864c |
 
-The design is **not signed off**: no full `signoff run` has been made yet.
-The flow runs from RTL to detailed placement in CI. The clock tree, routing,
-fill, GDS and ECO stages exist (`make cts route final eco`), and a first
-trial at LANES 9 reached global routing with no overflow. Gate-level
-simulation, equivalence, crossings, DRC, LVS, power and IR have not been run.
-The block is flat, so no flat-timing script across levels is needed. Misses
-of the project's own checks stand in signoff/pending.
+The design is **not signed off**. One `make signoff` from an empty build
+folder (run r08) went to GDS and through every sign-off check and own
+script: SIGNOFF FAIL, with 24 checks passing and ir, slack, clocks and
+electrical failing; of the own scripts the scan flush, four-state reset,
+Vt mix and floorplan check passed and the IR map failed. Every miss stands
+in signoff/pending with its figure. The ECO stage (`make eco`) repairs the
+slack, slew and clock-slew misses on the routed database from sign-off's
+parasitics; the IR drop needs a change of the power grid and a new route.
+The block is flat, so no flat-timing script across levels is needed.
+
+**RTL freeze**: the RTL is frozen at commit cb71ecf, the last commit that
+changed rtl/. The first full pass called for no RTL change: bench,
+coverage, mutants, gatesim, equiv and rtl all passed on the final netlist.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Use
 
@@ -53,8 +66,10 @@ the protocol models.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests and generated cases, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, the floorplan check, the bump-map check, the scan flush, the four-state reset run of the RTL, the Vt mix and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS, `signoff run signoff/bitonto_itc.toml`, then the own checks on the final netlist (hours, outside CI) |
+| `make ci` | the test command: model tests and generated cases, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, the floorplan check, the bump-map check, the scan flush, the four-state reset run of the RTL and of the placed netlist, the Vt mix, every own check on a damaged input, and `signoff run --early` on the placed database |
+| `make signoff` | the whole flow to GDS, `signoff run signoff/bitonto_itc.toml`, then the own checks on the final netlist and the IR map, and one `VERDICT:` line (about 4 h from an empty build folder, outside CI) |
+| `make eco` | the scripted ECO on the routed database, from the parasitics and hold reports of the last sign-off run; `signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc` signs it off |
+| `make picture-final`, `make ir-map` | the routed layout picture, and the IR drop map at 1.25 times the load from the last sign-off run |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow stages, each saving its database under build/ |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make picture` | the layout picture of the placed database |
