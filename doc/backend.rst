@@ -144,14 +144,33 @@ ECO stage
 ---------
 
 The ECO stage repairs the routed database on the parasitics that sign-off
-extracted. It reads the SS and FF parasitics of the last sign-off run,
-removes the fillers and repairs slew, capacitance, setup and hold. Pin
-swaps, gate cloning and buffer removal are left out, because they change
-the loads of nets that keep their wires. Cells that were not added or
-resized are locked during legalization. The wires of every net on a new or
-resized cell are removed and routed again incrementally, and detailed
-routing runs only when such a net exists. The design is then filled, and
-the database, the DEF and the GDS are written under ``build/eco/``.
+extracted. It reads the SS and FF parasitics of the last sign-off run and
+the flow SDC, and removes the fillers. It then, in order:
+
+- moves every register whose clock pin the tree stage hung on a trunk net
+  (a clock net that also drives clock buffers) to the leaf net whose driver
+  lies nearest to it. A later repair can buffer such a trunk as a long wire,
+  and the register then sees the trunk's slew (run r08: 163.8 ps against
+  60 ps at TT on the end of chain 14);
+- repairs slew and capacitance, then setup with a margin of 5 ps and hold
+  with a margin of 5 ps, at both corners. Pin swaps, gate cloning and
+  buffer removal are left out, because they change the loads of nets that
+  keep their wires;
+- puts one more BUFx2 in front of each endpoint of a violated path in
+  sign-off's TT and FF hold reports of every mode. Sign-off takes each port
+  budget from the register nearest the mean clock arrival at one corner at
+  a time, while this session loads both corners with one SDC, so a port
+  path can still miss hold at sign-off after the repair here has met it.
+  A name in the reports that is not one pin of the database stops the
+  stage.
+
+Cells that were not added, resized or moved to another clock net are
+locked during legalization. The wires of every net on a new, resized or
+moved cell, and of each trunk net that lost a register, are removed and
+routed again incrementally, and detailed routing runs only when such a net
+exists. The design is then filled, and the database, the DEF and the GDS are
+written under ``build/eco/``. ``signoff run signoff/bitonto_itc.toml -D
+stage=eco/bitonto_itc`` signs that database and GDS off.
 
 Results
 -------

@@ -41,13 +41,108 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [[$inst getMaster] getName]
 }
 
+# registers on clock trunk nets
+# The tree stage hangs a port register on the tree pin whose arrival lies
+# nearest the mean. Where that pin is on a net that also drives clock
+# buffers, the repairs after the tree may buffer the net as a long wire, and
+# the register then sees the trunk's slew. Each such register moves to the
+# leaf net whose driver lies nearest to it.
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaf_drivers $inst
+  }
+}
+set trunk_registers 0
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [$master getName]]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* [$master getName]]} {
+      incr buffers
+    }
+  }
+  if {!$buffers} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x0 y0
+    set best ""
+    foreach driver $leaf_drivers {
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    set leaf [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    dict set routed [[$iterm getInst] getName] moved
+    dict set trunk_nets [$net getName] $net
+    puts "eco: [[$iterm getInst] getName] moved from trunk net [$net getName] to leaf net [$leaf getName]"
+    incr trunk_registers
+  }
+}
+puts "eco: $trunk_registers registers moved from trunk nets to leaf nets"
+
 # repair
 # pin swaps, cloning and buffer removal would change the loads of nets that
 # keep their wires, so only new and resized cells carry the change.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+
+# hold misses that sign-off reports and this session does not see
+# Sign-off takes each port budget from the register nearest the mean clock
+# arrival at each corner on its own, while this session loads both corners
+# with one SDC, so a port path can meet hold here and miss it at sign-off.
+# Every endpoint pin of a violated path in sign-off's TT and FF hold reports
+# gets one more BUFx2 in front of it.
+set hold_pins {}
+foreach report [glob -nocomplain build/signoff/bitonto_itc/timing/*/FF/hold.rpt build/signoff/bitonto_itc/timing/*/TT/hold.rpt] {
+  set lines [split [read [set handle [open $report]]] "\n"]
+  close $handle
+  set last_pin ""
+  set endpoint ""
+  foreach line $lines {
+    if {[regexp {^\s+\S+\s+\S+\s+\S+\s+[v^]\s+(\S+/\S+)\s+\(} $line -> pin]} {
+      set last_pin $pin
+    } elseif {[regexp {data arrival time} $line] && $endpoint eq ""} {
+      set endpoint $last_pin
+    } elseif {[regexp {slack \(VIOLATED\)} $line]} {
+      if {$endpoint ne "" && [lsearch -exact $hold_pins $endpoint] < 0} {
+        lappend hold_pins $endpoint
+      }
+      set endpoint ""
+    } elseif {[regexp {slack \(MET\)} $line]} {
+      set endpoint ""
+    }
+  }
+}
+set count 0
+foreach name $hold_pins {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "eco: sign-off's hold endpoint $name is not one pin of this database"
+  }
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+  incr count
+}
+puts "eco: $count delay buffers at sign-off hold misses: $hold_pins"
 
 # only new and resized cells move in legalization
 set changed {}
@@ -68,8 +163,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# wires of every net on a changed cell are routed again
-set nets {}
+# wires of every net on a changed cell, and of each trunk net that lost a
+# register, are routed again
+set nets $trunk_nets
 foreach inst $changed {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
