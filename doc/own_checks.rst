@@ -162,9 +162,9 @@ pass (the floorplan check only in the two items that are damaged), so the
 expected message can only come from the damage. The run fails when a tool or
 an input is missing, when a damage cannot be made and when a check passes on
 its damaged input. The copies are written under ``build/bad_inputs``, or under
-the folder named by ``WORK``. The run takes about 2 min on the placed design. The IR map has no sign-off
-run to read in CI, so its undamaged input is a small pair of files written
-by the script in sign-off's format.
+the folder named by ``WORK``. The run takes about 2 min on the placed
+design. The IR map has no sign-off run to read in CI, so its undamaged input
+is a small pair of files written by the script in sign-off's format.
 
 .. list-table::
    :header-rows: 1

@@ -97,6 +97,16 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - 0 router violations; drc check passes
      - 9,168 (64,200 cells)
      - r08_first_full_pass.rst
+   * - r09
+     - 9
+     - ECO on r08, stopped in detailed routing (iteration 0: 1,550 violations)
+     - no violator left at 5 ps margin (ECO session, sign-off parasitics)
+     -
+     - +5.2 (ECO session)
+     -
+     - not run
+     -
+     - r09_eco_attempt.rst
 
 ``signoff.csv`` holds the main figures of the last full sign-off run, written
 by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is

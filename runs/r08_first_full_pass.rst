@@ -151,8 +151,10 @@ to M7 also carry signals.
 Diagnosis, fix and what follows
 -------------------------------
 
-The slack, slew and clock-slew misses are repaired by the ECO stage on
-the routed database, from sign-off's own parasitics: run r09. The IR
+The slack, slew and clock-slew misses go to the ECO stage on the routed
+database, which reads sign-off's own parasitics. Run r09 repaired them in
+its session, but its detailed route re-ran the whole design and was
+stopped for time, so they stay open. The IR
 miss needs a grid change and a new route, which this pass does not make.
 No check called for an RTL change: the bench, coverage, mutants, gatesim,
 equiv and rtl checks all passed on the final netlist.

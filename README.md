@@ -46,9 +46,12 @@ folder (run r08) went to GDS and through every sign-off check and own
 script: SIGNOFF FAIL, with 24 checks passing and ir, slack, clocks and
 electrical failing; of the own scripts the scan flush, four-state reset,
 Vt mix and floorplan check passed and the IR map failed. Every miss stands
-in signoff/pending with its figure. The ECO stage (`make eco`) repairs the
-slack, slew and clock-slew misses on the routed database from sign-off's
-parasitics; the IR drop needs a change of the power grid and a new route.
+in signoff/pending with its figure. The ECO stage (`make eco`) was run once
+on that database with sign-off's parasitics (run r09): its session repaired
+the slack, slew and clock-slew misses, but its detailed route re-ran the
+whole design (36 min for the first of several iterations) and was stopped
+for time, so those misses stay open. The IR drop needs a change of the
+power grid and a new route; its cause is not yet found.
 The block is flat, so no flat-timing script across levels is needed.
 
 **RTL freeze**: the RTL is frozen at commit cb71ecf, the last commit that
