@@ -113,7 +113,8 @@ planned and not yet run. A run's entry says what it measured.
        which the macro estimates are 36.2 mW), and the IR map at 1.25 times
        the load
      - fails: 3.63% (VDD) and 3.85% (VSS) at 1.25 times the load against
-       3%, in a strip beside the east macro stack; open
+       3%, in a strip beside the east macro stack, where the cell rails end
+       10.5 um past the last M5 strap that feeds them; open
    * - DR10
      - ``scan_en`` held at 0 in func and bist and at 1 in shift. The
        scan-enable network is then never timed, and sign-off rejects an

@@ -138,15 +138,25 @@ white above it, grey where no cell lies):
 The drop is worst in a thin strip along the east edge of the logic column,
 next to the east macro stack (lanes 5 to 8), at x = 126 to 130 um, with hot
 spots along it; both worst points lie at the north-west corner of the lane 7
-macro, where its pins are. The west half and the south, under the same M8
-and M9 mesh and bumps, stay low. The cause is not yet found. A probe of the
-final database showed that the core grid's straps do pass over the macros
-(over the lane 7 macro: 3 VDD shapes on M5, 5 on M6, 3 on M7), so straps
-cut at the macros are ruled out. Still to be examined: the macros' own
-current (the specification's 2.5 mW a lane buffer), which enters through
-their M4 pins on the west edge, right beside the densest logic; and the
-M4 to M5 joins of the macro grid. Any grid fix needs a new route, since M5
-to M7 also carry signals.
+macro. The west half and the south, under the same M8 and M9 mesh and
+bumps, stay low, so the bumps and the upper mesh are not the cause.
+
+Probes of the final database after the run (not part of any check) point
+to the lower grid at the ends of the rows. Between the two macro stacks the
+M1 and M2 rails run from x = 79.65 to 130.572 um. The core grid's M5 straps
+stand every 10.8 um, and the last VDD strap that the rails reach on the east
+side is at x = 120.1 um, with its M2 to M5 via stack; the next one, at
+x = 130.9 um, lies over the macro halo, past the end of the rails, and has
+no via to them. The last 10.5 um of every rail beside the east stack is
+therefore fed from one end only, against 8 um beside the west stack (first
+strap at about 87.7 um). A rail stub fed from one end drops about four
+times as much as a span fed from both ends, and the rails are 18 nm wide.
+The core grid's straps do continue over the macros (over the lane 7 macro:
+3 VDD shapes on M5, 5 on M6, 3 on M7), so that is not the cause. The fix
+for the next pass: an M5 strap of each rail just inside the row ends on
+both sides of the logic column, so that no rail end is more than a few um
+from a via stack. It changes M5, which also carries signals, so it needs a
+new route; it has not been run.
 
 Diagnosis, fix and what follows
 -------------------------------

@@ -51,7 +51,8 @@ on that database with sign-off's parasitics (run r09): its session repaired
 the slack, slew and clock-slew misses, but its detailed route re-ran the
 whole design (36 min for the first of several iterations) and was stopped
 for time, so those misses stay open. The IR drop needs a change of the
-power grid and a new route; its cause is not yet found.
+power grid and a new route: beside the east macro stack the cell rails run
+10.5 um past the last M5 strap that feeds them (run r08 record).
 The block is flat, so no flat-timing script across levels is needed.
 
 **RTL freeze**: the RTL is frozen at commit cb71ecf, the last commit that
