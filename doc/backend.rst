@@ -161,8 +161,9 @@ the flow SDC, and removes the fillers. It then, in order:
   budget from the register nearest the mean clock arrival at one corner at
   a time, while this session loads both corners with one SDC, so a port
   path can still miss hold at sign-off after the repair here has met it.
-  A name in the reports that is not one pin of the database stops the
-  stage.
+  The stage stops when no hold report is found, when a violated path in a
+  report has no endpoint pin that it can read, and when a name is not one
+  pin of the database.
 
 Cells that were not added, resized or moved to another clock net are
 locked during legalization. The wires of every net on a new, resized or

@@ -112,7 +112,11 @@ repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffe
 # Every endpoint pin of a violated path in sign-off's TT and FF hold reports
 # gets one more BUFx2 in front of it.
 set hold_pins {}
-foreach report [glob -nocomplain build/signoff/bitonto_itc/timing/*/FF/hold.rpt build/signoff/bitonto_itc/timing/*/TT/hold.rpt] {
+set hold_reports [glob -nocomplain build/signoff/bitonto_itc/timing/*/FF/hold.rpt build/signoff/bitonto_itc/timing/*/TT/hold.rpt]
+if {[llength $hold_reports] == 0} {
+  error "eco: no hold report of a sign-off run under build/signoff/bitonto_itc/timing"
+}
+foreach report $hold_reports {
   set lines [split [read [set handle [open $report]]] "\n"]
   close $handle
   set last_pin ""
@@ -123,7 +127,10 @@ foreach report [glob -nocomplain build/signoff/bitonto_itc/timing/*/FF/hold.rpt 
     } elseif {[regexp {data arrival time} $line] && $endpoint eq ""} {
       set endpoint $last_pin
     } elseif {[regexp {slack \(VIOLATED\)} $line]} {
-      if {$endpoint ne "" && [lsearch -exact $hold_pins $endpoint] < 0} {
+      if {$endpoint eq ""} {
+        error "eco: a violated path in $report has no endpoint pin that this script can read"
+      }
+      if {[lsearch -exact $hold_pins $endpoint] < 0} {
         lappend hold_pins $endpoint
       }
       set endpoint ""
