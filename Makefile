@@ -135,16 +135,32 @@ build/signoff_pre/report.json: build/final/bitonto_itc.gds build/kit/fakeram_256
 
 INPUTS_eco := build/final/bitonto_itc.odb build/signoff_pre/report.json \
   $(foreach corner,SS FF,build/signoff_pre/parasitics/$(corner).spef) \
-  constraints/flow.sdc flow/setup.tcl flow/eco.tcl flow/stream.tcl
+  constraints/flow.sdc flow/setup.tcl flow/eco.tcl flow/eco_session.tcl flow/eco_route.tcl \
+  flow/eco_check.tcl flow/eco_round.tcl flow/eco_finish.tcl flow/stream.tcl
 
 eco: build/eco/bitonto_itc.odb
 
 build/stamps/eco.sum: build/signoff_pre/report.json
 
+# repairs and the first route; then, a round at a time, the router's check
+# around the rerouted nets on the round's database and on the final one, and
+# a further route where the round has markers that the final one has not;
+# then fill and views of the last round's database
 build/eco/bitonto_itc.odb: build/stamps/eco.sum
 	mkdir -p $(@D)
+	rm -f $@
 	time THREADS=$(THREADS) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null
-	grep '^eco:' $(@D)/eco.log
+	round=1; while true; do \
+	  for db in final round; do \
+	    if [ $$db = final ]; then file=build/final/bitonto_itc.odb; out=baseline; else file=$(@D)/round_$$round.odb; out=markers; fi; \
+	    ECO_ROUND=$$round ECO_CHECK_DB=$$file ECO_MARKERS=$(@D)/$${out}_$$round.txt THREADS=$(THREADS) \
+	      $(OPENROAD) -log $(@D)/$${out}_$$round.log flow/eco_check.tcl > /dev/null || exit 1; \
+	  done; \
+	  ECO_ROUND=$$round THREADS=$(THREADS) $(OPENROAD) -log $(@D)/round_$$round.log flow/eco_round.tcl > /dev/null || exit 1; \
+	  if [ -f $(@D)/round_$$((round + 1)).odb ]; then round=$$((round + 1)); else break; fi; \
+	done; \
+	ECO_ROUND=$$round THREADS=$(THREADS) $(OPENROAD) -log $(@D)/finish.log flow/eco_finish.tcl > /dev/null
+	grep -h '^eco:' $(@D)/eco.log $(@D)/baseline_*.log $(@D)/markers_*.log $(@D)/round_*.log $(@D)/finish.log
 
 # full sign-off of the ECO database, then the own checks on its netlist
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv

@@ -185,13 +185,35 @@ parasitics and the hold reports of that run, and the second run signs off
 the ECO database and GDS with ``-D stage=eco/bitonto_itc``, followed by the
 project's own checks on the ECO netlist.
 
-The ECO reads the flow SDC and removes the fillers. It then, in order:
+The ECO runs as a chain of OpenROAD sessions, each reading the database
+that the one before wrote, because the router keeps the design that it read
+first in a session: ``flow/eco.tcl`` (repairs and the first route),
+``flow/eco_check.tcl`` and ``flow/eco_round.tcl`` once a round, and
+``flow/eco_finish.tcl`` (fill and views). The procedures that the steps share
+are in ``flow/eco_route.tcl`` and ``flow/eco_session.tcl``.
+
+The first step reads the flow SDC and removes the fillers. It then, in order:
 
 - moves every register whose clock pin the tree stage hung on a trunk net
   (a clock net that also drives clock buffers) to the leaf net whose driver
   lies nearest to it. A later repair can buffer such a trunk as a long wire,
   and the register then sees the trunk's slew (run r08: 163.8 ps against
   60 ps at TT on the end of chain 14);
+- gives port registers that arrive late a faster clock. Sign-off holds every
+  register on a port path within 5% of the period (47.15 ps) of the mean
+  register clock arrival. In run r10, 11 of 612 port registers were up to
+  64 ps late, because their leaf buffers hung at the far end of a 115 um net
+  behind the long-wire buffer ``wire8991`` and of the 145 um net
+  ``clknet_5_14_0_clk_regs``: at SS the leaf buffer's input slewed 116 ps
+  and the buffer took 48 ps. For each port register more than 40 ps after
+  the mean of this session's register arrivals at SS, every leaf buffer on
+  the net that feeds its leaf and lies more than 60 um from that net's
+  driver is moved behind a new repeater halfway between them; where three
+  or more such registers share a leaf, they get a leaf buffer of their own
+  at their centroid, fed from the repeater. Both are BUFx16f in SLVT. The
+  session's arrivals on sign-off's parasitics put run r10's worst port
+  register 4 ps above sign-off's own figure, and the next port register at
+  29 ps, so 40 ps picks out the 11 and no other;
 - repairs slew and capacitance, then setup with a margin of 5 ps and hold
   with a margin of 5 ps, at both corners. Pin swaps, gate cloning and
   buffer removal are left out, because they change the loads of nets that
@@ -237,6 +259,27 @@ list ends. The stock schedule would pass over the whole die twice more.
 Afterwards the copies are removed and every held net gets its wire, its
 flag and its guides back. The stage stops if the router has written a wire
 on a held net.
+
+The router does not judge every rule between a new wire and a held net's
+fixed copy. Run r10's ECO route reported one violation, while sign-off's
+routing check, which reads every net as a routed net, found nine markers in
+its database, each between a rerouted and a held net: corner spacing on M2,
+M4 and M5, end-of-line keep-out and spacing on M4 around ``net5815``, and
+an M2 short between ``net5815`` and ``buffer_rdata[1762]``. Each route is
+therefore followed by a round of checks. The first step writes boxes around
+the guides of the nets it routed, grown by 2 um and merged where they
+overlap, and ``flow/eco_check.tcl`` runs the router's own checker
+(``drt::check_drc -box``) over each box twice, on the round's database and
+on the final database before the ECO. The second run is needed because,
+with the flow's guides and gcell grid, the checker reports markers that
+sign-off does not: 8 in three boxes of run r10's final database, whose
+routing passed sign-off with none. Only markers that the round's database
+has and the final one has not count. Where some are left,
+``flow/eco_round.tcl`` removes the wires of every net on such a marker and
+of every net whose guides come within 1 um of one, routes them globally and
+then held as above, and the next round checks again. After the third round
+the stage goes on with what is left, which sign-off then reports. Each
+check box took 7 to 16 s in a probe on run r10's ECO database.
 
 The design is then filled, and the database, the DEF and the GDS are
 written under ``build/eco/``. They are written also when nothing has

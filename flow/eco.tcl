@@ -1,39 +1,18 @@
-source flow/setup.tcl
-if {[info exists ::env(THREADS)]} {
-  set_thread_count $::env(THREADS)
+# ECO on the final database, first step: repairs on sign-off's parasitics
+# and the first route of the changed nets. flow/eco_round.tcl then checks
+# and, where needed, routes again; flow/eco_finish.tcl fills and writes the
+# views.
+set eco_db build/final/bitonto_itc.odb
+source flow/eco_session.tcl
+source flow/eco_route.tcl
+foreach stale [glob -nocomplain build/eco/round_* build/eco/rerouted_* build/eco/boxes_* build/eco/markers_* build/eco/baseline_*] {
+  file delete $stale
 }
 
-read_db build/final/bitonto_itc.odb
-
-# layers
-source $platform/setRC.tcl
-# the platform gives M8 and M9 no resistance, so they take the values of the
-# extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_wire_rc -clock -layer M5
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}]
-file mkdir build/eco
-
-# constraints, and sign-off's parasitics of the final database
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-source constraints/flow.sdc
+# sign-off's parasitics of the final database
 set signoff_run build/signoff_pre
 read_spef -corner slow $signoff_run/parasitics/SS.spef
 read_spef -corner fast $signoff_run/parasitics/FF.spef
-
-proc report_stage {file} {
-  report_worst_slack -max -digits 1 > $file
-  report_tns -max -digits 1 >> $file
-  report_worst_slack -min -digits 1 >> $file
-  report_tns -min -digits 1 >> $file
-  report_checks -path_delay max -scenes slow -group_path_count 10 -format summary >> $file
-  report_checks -path_delay min -scenes fast -group_path_count 10 -format summary >> $file
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-}
 report_stage build/eco/before.rpt
 
 # cells as routed
@@ -43,6 +22,10 @@ set routed {}
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [[$inst getMaster] getName]
 }
+
+# the global route from here on is incremental: every net that the edits
+# below change is routed again at its end
+global_route -start_incremental
 
 # registers on clock trunk nets
 # The tree stage hangs a port register on the tree pin whose arrival lies
@@ -100,10 +83,171 @@ foreach net [$block getNets] {
 }
 puts "eco: $trunk_registers registers moved from trunk nets to leaf nets"
 
+# port registers late on long clock nets
+# Sign-off holds each register on a port path within 5% of the period
+# (47.15 ps) of the mean register clock arrival. In run r10, 11 of 612 port
+# registers were up to 64 ps late at every corner: ten at the lane 0 and 1
+# buffers' check flops, the ingress configuration flops and the seed-store
+# banks on clknet_leaf_13_clk_regs, and lane 0's check flop on
+# clknet_leaf_20_clk_regs. Both leaf buffers hang at the far end of a net of
+# 115 um (net8974, after the long-wire buffer wire8991) and 145 um
+# (clknet_5_14_0_clk_regs): at SS the leaf buffer's input slewed 116 ps and
+# the buffer took 48 ps. On each net that feeds a leaf buffer holding a port
+# register more than 40 ps late (against the mean of this session's arrivals
+# at SS on sign-off's parasitics, which put run r10's worst 4 ps above
+# sign-off's own figure, and the next port register at 29 ps), every leaf
+# buffer more than 60 um from the net's driver is moved behind a
+# new repeater placed halfway; where three or more such registers share a
+# leaf, they get a leaf buffer of their own at their centroid, fed from the
+# repeater. Repeaters and port leaf buffers are BUFx16f in SLVT.
+proc clock_arrival {pin} {
+  return [get_property [sta::find_pin $pin] arrival_max_rise]
+}
+set port_cells {}
+foreach path [find_timing_paths -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1] {
+  set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+  if {$cell ne ""} {
+    dict set port_cells [get_full_name $cell] 1
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 5000 -endpoint_path_count 1] {
+  set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {$cell ne ""} {
+    dict set port_cells [get_full_name $cell] 1
+  }
+}
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    set arrival [clock_arrival [$inst getName]/CLK]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+}
+set register_mean [expr {$total / $count}]
+puts [format "eco: mean register clock arrival %.1f ps at SS over %d registers" $register_mean $count]
+set late {}
+foreach name [dict keys $port_cells] {
+  set inst [sta::sta_to_db_inst [get_cells [string map {[ \\[ ] \\]} $name]]]
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set arrival [clock_arrival [$inst getName]/CLK]
+  if {$arrival ne "" && $arrival - $register_mean > 40.0} {
+    set leaf [[$pin getNet] getName]
+    dict lappend late $leaf $inst
+    puts [format "eco: port register %s %.1f ps after the mean, on %s" [$inst getName] [expr {$arrival - $register_mean}] $leaf]
+  }
+}
+proc place_new {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+set repeater_count 0
+set port_leaf_count 0
+set clock_nets {}
+dict for {leaf_name registers} $late {
+  set leaf [$block findNet $leaf_name]
+  set leaf_driver [driver_of $leaf]
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    puts "eco: $leaf_name has no buffer driver; its late port registers stay"
+    continue
+  }
+  set feed [[$leaf_driver findITerm A] getNet]
+  set feed_driver [driver_of $feed]
+  if {$feed_driver eq ""} {
+    puts "eco: [$feed getName] has no driver; the registers on $leaf_name stay"
+    continue
+  }
+  lassign [$feed_driver getLocation] dx dy
+  # a repeater per feeding net, shared by its far leaf buffers
+  set repeater_net ""
+  if {[dict exists $clock_nets repeater_of_[$feed getName]]} {
+    set repeater_net [dict get $clock_nets repeater_of_[$feed getName]]
+  } else {
+    set far {}
+    foreach pin [$feed getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > 60000} {
+        lappend far $pin
+      }
+    }
+    if {[llength $far]} {
+      set sx 0.0
+      set sy 0.0
+      foreach pin $far {
+        lassign [[$pin getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set cx [expr {$sx / [llength $far]}]
+      set cy [expr {$sy / [llength $far]}]
+      set repeater [place_new BUFx16f_ASAP7_75t_SL eco_clock_repeater_$repeater_count \
+        [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]]
+      incr repeater_count
+      [$repeater findITerm A] connect $feed
+      set repeater_net [[$repeater findITerm Y] getNet]
+      foreach pin $far {
+        $pin disconnect
+        $pin connect $repeater_net
+      }
+      dict set clock_nets repeater_of_[$feed getName] $repeater_net
+      puts "eco: [$repeater getName] on [$feed getName] feeds [llength $far] leaf buffers more than 60 um from [$feed_driver getName]"
+    }
+  }
+  # a leaf buffer of their own for three or more late registers
+  if {[llength $registers] >= 3} {
+    set source [expr {$repeater_net ne "" ? $repeater_net : $feed}]
+    set sx 0.0
+    set sy 0.0
+    foreach inst $registers {
+      lassign [$inst getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set buffer [place_new BUFx16f_ASAP7_75t_SL eco_port_leaf_$port_leaf_count \
+      [expr {$sx / [llength $registers]}] [expr {$sy / [llength $registers]}]]
+    incr port_leaf_count
+    [$buffer findITerm A] connect $source
+    foreach inst $registers {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect [[$buffer findITerm Y] getNet]
+    }
+    dict set clock_nets $leaf_name $leaf
+    puts "eco: [$buffer getName] from [$source getName] clocks [llength $registers] port registers that were on $leaf_name"
+  }
+}
+puts "eco: $repeater_count clock repeaters and $port_leaf_count port leaf buffers added"
+foreach key [dict keys $clock_nets] {
+  set net [dict get $clock_nets $key]
+  dict set trunk_nets [$net getName] $net
+}
+
 # repair
 # pin swaps, cloning and buffer removal would change the loads of nets that
 # keep their wires, so only new and resized cells carry the change.
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
@@ -154,6 +298,15 @@ foreach name $hold_pins {
 }
 puts "eco: $count delay buffers at sign-off hold misses: $hold_pins"
 
+# the late port registers after the repairs, on estimated wires for the
+# nets that changed
+dict for {leaf_name registers} $late {
+  foreach inst $registers {
+    puts [format "eco: port register %s %.1f ps after the mean after the repairs" [$inst getName] \
+      [expr {[clock_arrival [$inst getName]/CLK] - $register_mean}]]
+  }
+}
+
 # only new and resized cells move in legalization
 set changed {}
 foreach inst [$block getInsts] {
@@ -193,126 +346,8 @@ dict for {name net} $nets {
 global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
 puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets rerouted"
 
-# detailed route of the changed nets alone
-# A plain detailed_route works tile by tile over the whole die in its first
-# three iterations and loads and checks every wire in each tile, so after an
-# ECO it costs about as much as the main route (run r09). Every net that
-# keeps its wire is therefore held for the route: it is made special, which
-# the router neither routes nor reads a wire of, its metal is copied as
-# special wiring, which the router takes as fixed, and its guides are set
-# aside. Its wire is detached meanwhile, because the router's write-back
-# removed the wires of special nets. Wires, flags and guides are restored
-# after routing.
-if {[dict size $nets] > 0} {
-  set held {}
-  set held_guides {}
-  set copies 0
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $nets [$net getName]]} {
-      continue
-    }
-    # copies are cut exactly to the wire's shapes, since a special box
-    # without a shape type is extended by half its width at both ends.
-    set copy [odb::dbSWire_create $net ROUTED]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $copy $via {*}[$shape getViaXY] COREWIRE
-        } else {
-          set box [$shape getBox]
-          odb::dbSBox_create $copy [$shape getTechLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] COREWIRE
-        }
-        incr copies
-      }
-    }
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend held_guides [list $net [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $net clearGuides
-    $net setSpecial
-    $wire detach
-    lappend held [list $net $wire]
-  }
-  puts "eco: [llength $held] nets held as $copies fixed shapes"
-
-  # The router is stepped through the stock schedule's first iteration,
-  # one pass over the die that routes every net without a wire, and then
-  # its repair iterations, which work only around violations. The stock
-  # schedule would pass over the whole die twice more.
-  # The access points in the database are removed first: with them in, the
-  # router crashed writing its own back on a test block.
-  foreach inst [$block getInsts] {
-    foreach pin [$inst getITerms] {
-      $pin clearPrefAccessPoints
-    }
-  }
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-  set start [clock seconds]
-  detailed_route -output_drc build/eco/drc.rpt -verbose 1 -single_step_dr
-  drt::step_dr 7 0 3 8 0 8 0.95 1 1
-  foreach {offset drc marker fixed} {
-    0 8 32 16  -1 8 32 16  -2 8 32 16  -3 8 32 16  -4 8 32 16  -5 8 32 16  -6 8 32 16
-    0 16 32 24  -1 16 32 24  -2 16 32 24  -3 16 32 24  -4 16 32 24  -5 16 32 32  -6 16 32 32
-    0 32 32 32  -1 32 32 32  -2 32 32 80  -3 32 32 80  -4 32 32 80  -6 32 32 80
-    0 64 64 80  -1 64 64 80  -2 64 64 80  -3 64 64 80  -5 64 64 400  -6 64 64 400
-  } {
-    if {[detailed_route_num_drvs] == 0} {
-      break
-    }
-    drt::step_dr 7 $offset 8 $drc $marker $fixed 0.95 0 0
-  }
-  drt::step_end
-  set violations [detailed_route_num_drvs]
-  puts "eco: detailed route of [dict size $nets] nets took [expr {[clock seconds] - $start}] s"
-  puts "eco: $violations violations left after detailed routing"
-
-  foreach entry $held {
-    lassign $entry net wire
-    $net destroySWires
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      error "eco: the router wrote a wire on held net [$net getName]"
-    }
-    $wire attach $net
-  }
-  foreach entry $held_guides {
-    lassign $entry net layer via_layer x0 y0 x1 y1 congested to_term jumper
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $guide setIsConnectedToTerm $to_term
-    $guide setIsJumper $jumper
-  }
-}
-
-# fill and views
-set fillers {}
-foreach vt {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-check_supplies
-
-write_db build/eco/bitonto_itc.odb
-write_def build/eco/bitonto_itc.def
-source flow/stream.tcl
-stream_gds build/eco/bitonto_itc.def build/eco/bitonto_itc.gds
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage build/eco/after.rpt
+# first route of the changed nets
+route_held $nets build/eco/drc_1.rpt
+write_db build/eco/round_1.odb
+write_rerouted $nets build/eco/rerouted_1.txt
+write_boxes $nets build/eco/boxes_1.txt
