@@ -29,14 +29,17 @@ foreach box $boxes {
   close $handle
   set count 0
   foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline \
-      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n(?:\s*comment: [^\n]*\n)?\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
     set names {}
     foreach source $sources {
       if {[regexp {^net:(.*)$} $source -> name]} {
         lappend names $name
       }
     }
-    puts $out [join [list $type $layer $names $x0 $y0 $x1 $y1] "\t"]
+    # the router lists a marker's sources in the order of their objects in
+    # memory, which can differ between sessions, so the names are sorted
+    # for the comparison with the final database
+    puts $out [join [list $type $layer [lsort $names] $x0 $y0 $x1 $y1] "\t"]
     incr count
   }
   if {$count != [regexp -all {violation type:} $text]} {
