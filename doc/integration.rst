@@ -100,7 +100,7 @@ whose header gives the die that the floorplan wrote.
    :header-rows: 1
 
    * - figure
-     - run r10
+     - run r12
      - run r08 (earlier outline rule)
    * - die (um)
      - 188.032 x 300.851
@@ -114,6 +114,9 @@ whose header gives the die that the floorplan wrote.
    * - bump sites (VDD and VSS)
      - 24 (12 and 12)
      - 28 (14 and 14)
+
+Run r12's outline and pin positions are measured on its placed database,
+and its bump sites are counted in its bump map.
 
 The origin is the die's lower-left corner. The block is placed unrotated
 (R0), since in any other orientation its bump sites miss the chip's
@@ -130,30 +133,33 @@ checkerboard unless the die is a multiple of 50 um wide or high.
    * - ``noc_tx_*`` (284 pins)
      - south, M5
      - 0.24
-     - from 2 um east of the south-west corner (r08: 1.97 to 69.89 um)
+     - from 2 um east of the south-west corner (run r12: 1.97 to 69.89 um)
    * - ``fault_*`` (17 pins)
      - south, M5
      - 0.24
-     - centred on the south edge (r08: 102.00 to 105.84 um)
+     - centred on the south edge (run r12: 91.97 to 95.81 um)
    * - ``noc_rx_*`` (284 pins)
      - south, M5
      - 0.24
-     - ending 2 um west of the south-east corner (r08: 137.95 to 205.87 um)
+     - ending 2 um west of the south-east corner (run r12: 117.84 to
+       185.76 um)
    * - ``scan_in[i]``, ``scan_out[i]``
      - west, M4
      - 0.48 within a pair
      - one pair in each sixteenth of the core height, in chain order from
-       the south (r08: 26.50 to 304.42 um)
+       the south (run r12: 11.38 to 289.30 um)
    * - ``clk``, ``rst_n``, ``scan_mode``, ``scan_en``, ``mbist_start``,
        ``mbist_done``, ``mbist_fail``
      - west, M4
      - 0.96
      - in this order from the south, between the second and third scan pairs
-       (r08: 50.88 to 56.64 um)
+       (run r12: 35.76 to 41.52 um)
 
-Every pin is 0.024 um wide and reaches 0.288 um into the block from the
-die edge. Pins are on the M4 and M5 tracks (0.048 um grid), and
-the south pitch is five M5 tracks. Inside the block signals route on M1 to
+Each position runs from the first pin of the group to its last, taken at
+the pin's west edge on the south side and at its south edge on the west
+side. Every pin is 0.024 um wide and reaches 0.288 um into the block from
+the die edge. Pins are on the M4 and M5 tracks (0.048 um grid), and the
+south pitch is five M5 tracks. Inside the block signals route on M1 to
 M7 (clocks on M4 to M7) and M8 and M9 carry only the supply. The abstract
 obstructs every layer over the whole outline, so a top reaches the pins
 from outside the outline and routes nothing across the block, on any

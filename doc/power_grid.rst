@@ -89,8 +89,9 @@ add up to an even number, and a site is used where its 16 um pad lies
 inside the die. Sign-off feeds each net at points on the M9 straps of the
 bump's own net under its pad, three along each strap at 6 um spacing. The
 analysis holds these points at the ideal supply, so neither the bump nor
-the package adds to the drop. On run r08's 208.125 x 333 um die the map
-holds 28 sites, 14 for each net, with 93 VDD and 105 VSS feed points.
+the package adds to the drop. On the 188.032 x 300.851 um die of run r12
+the map holds 24 sites, 12 for each net, with 81 VDD and 81 VSS feed
+points. Run r08's die of 208.125 x 333 um held 28 sites with 93 and 105.
 
 Static drop
 -----------
@@ -271,12 +272,13 @@ Tracks over the spine
 
 The read buses cross the spine on M5 to M7, so the grid must leave at least
 80% of those tracks to signals there. The count below takes the spine
-between the two lane-buffer columns (x = 77.638 to 132.624 um,
-y = 70.56 to 313.2 um) and marks a track as taken when a minimum-width wire
-on it would come closer to a strap than 0.072 um, the kit's spacing next to
-wide metal on these layers.
+between the two lane-buffer columns in run r12's placed database
+(x = 67.702 to 152.510 um, y = 55.44 to 298.08 um). It counts the tracks
+whose minimum-width wire lies inside the spine, and marks a track as taken
+when that wire would come closer to a strap than 0.072 um, the kit's
+spacing next to wide metal on these layers.
 
-.. list-table:: Tracks taken by the grid over the spine, run r08
+.. list-table:: Tracks taken by the grid over the spine, run r12
    :header-rows: 1
 
    * - layer
@@ -285,23 +287,24 @@ wide metal on these layers.
      - taken
      - share
    * - M5 (vertical, 0.048 um pitch)
-     - 10
-     - 1,145
-     - 45
-     - 3.9%
+     - 18
+     - 1,766
+     - 83
+     - 4.7%
    * - M6 (horizontal, 0.064 um pitch)
      - 46
      - 3,791
-     - 305
+     - 304
      - 8.0%
    * - M7 (vertical, 0.064 um pitch)
-     - 11
-     - 858
-     - 116
-     - 13.5%
+     - 15
+     - 1,325
+     - 161
+     - 12.2%
 
+The M5 straps include the row-end pair near each end of the spine's rows.
 M7 takes the largest share and stays below the 20% allowed. The three
-layers together lose 466 of 5,794 tracks (8.0%).
+layers together lose 548 of 6,882 tracks (8.0%).
 
 Power at the peak workload
 --------------------------
