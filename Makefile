@@ -5,7 +5,6 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
-CHECK_THREADS := 7
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: all synth floorplan place picture picture-final ir-map cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist bad-inputs ci handoff clean FORCE
@@ -151,9 +150,7 @@ eco: build/eco/bitonto_itc.odb
 build/stamps/eco.sum: build/signoff_pre/report.json
 
 # repairs and the first route; then, a round at a time, the router's check
-# around the rerouted nets on the round's database and on the final one (side
-# by side, CHECK_THREADS each; the checker's markers do not depend on its
-# thread count), and
+# around the rerouted nets on the round's database and on the final one, and
 # a further route where the round has markers that the final one has not;
 # then fill and views of the last round's database
 build/eco/bitonto_itc.odb: build/stamps/eco.sum
@@ -162,10 +159,9 @@ build/eco/bitonto_itc.odb: build/stamps/eco.sum
 	time THREADS=$(THREADS) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null
 	round=1; while true; do \
 	  ECO_ROUND=$$round ECO_CHECK_DB=build/final/bitonto_itc.odb ECO_MARKERS=$(@D)/baseline_$$round.txt \
-	    openroad -no_init -threads $(CHECK_THREADS) -exit -log $(@D)/baseline_$$round.log flow/eco_check.tcl > /dev/null & baseline=$$!; \
+	    $(OPENROAD) -log $(@D)/baseline_$$round.log flow/eco_check.tcl > /dev/null || exit 1; \
 	  ECO_ROUND=$$round ECO_CHECK_DB=$(@D)/round_$$round.odb ECO_MARKERS=$(@D)/markers_$$round.txt \
-	    openroad -no_init -threads $(CHECK_THREADS) -exit -log $(@D)/markers_$$round.log flow/eco_check.tcl > /dev/null || exit 1; \
-	  wait $$baseline || exit 1; \
+	    $(OPENROAD) -log $(@D)/markers_$$round.log flow/eco_check.tcl > /dev/null || exit 1; \
 	  ECO_ROUND=$$round THREADS=$(THREADS) $(OPENROAD) -log $(@D)/round_$$round.log flow/eco_round.tcl > /dev/null || exit 1; \
 	  if [ -f $(@D)/round_$$((round + 1)).odb ]; then round=$$((round + 1)); else break; fi; \
 	done; \

@@ -15,7 +15,7 @@ if {![llength $boxes]} {
   error "eco: no check box in build/eco/boxes_$round.txt"
 }
 set out [open $::env(ECO_MARKERS) w]
-set total 0
+set found {}
 set index 0
 set start [clock seconds]
 foreach box $boxes {
@@ -39,14 +39,18 @@ foreach box $boxes {
     # the router lists a marker's sources in the order of their objects in
     # memory, which can differ between sessions, so the names are sorted
     # for the comparison with the final database
-    puts $out [join [list $type $layer [lsort $names] $x0 $y0 $x1 $y1] "\t"]
+    dict set found [join [list $type $layer [lsort $names] $x0 $y0 $x1 $y1] "\t"] 1
     incr count
   }
   if {$count != [regexp -all {violation type:} $text]} {
     error "eco: $file has a marker that this script cannot read"
   }
-  incr total $count
   incr index
 }
+
+# a marker on the edge between two boxes is reported by both
+foreach marker [dict keys $found] {
+  puts $out $marker
+}
 close $out
-puts "eco: round $round check of $::env(ECO_CHECK_DB): $total markers in $index boxes, [expr {[clock seconds] - $start}] s"
+puts "eco: round $round check of $::env(ECO_CHECK_DB): [dict size $found] markers in $index boxes, [expr {[clock seconds] - $start}] s"

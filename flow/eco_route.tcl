@@ -118,59 +118,65 @@ proc route_held {nets log} {
 # violation, while its database, with every net routed again as a plain net,
 # had 9 markers at sign-off, each between a rerouted and a held net (corner
 # spacing on M2, M4 and M5, end-of-line keep-out on M4, one M2 short). After
-# each route the router's own checker therefore runs over boxes around the
-# rerouted nets' guides, grown by 2 um, with overlapping boxes merged.
+# each route the router's own checker therefore runs over the 20 um tiles of
+# the die that a guide of a rerouted net, grown by 2 um, touches, with up to
+# three neighbouring tiles of a row in one box. A box around all the guides of
+# each net is not used: the clock nets span most of the die, and one merged
+# box over 64% of it took the checker past 49 GB (run r12).
 proc write_boxes {nets file} {
   set block [ord::get_db_block]
-  set grow [expr {2 * [$block getDbUnitsPerMicron]}]
-  set boxes {}
+  set units [$block getDbUnitsPerMicron]
+  set grow [expr {2 * $units}]
+  set tile [expr {20 * $units}]
+  set die [$block getDieArea]
+  set columns [expr {([$die xMax] - [$die xMin] + $tile - 1) / $tile}]
+  set rows [expr {([$die yMax] - [$die yMin] + $tile - 1) / $tile}]
+  set tiles {}
   dict for {name net} $nets {
     set guides [$net getGuides]
     if {![llength $guides]} {
       error "eco: rerouted net $name has no guide to place its check box"
     }
-    set x0 {}
     foreach guide $guides {
       set box [$guide getBox]
-      if {$x0 eq ""} {
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      } else {
-        set x0 [expr {min($x0, [$box xMin])}]
-        set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-        set y1 [expr {max($y1, [$box yMax])}]
-      }
-    }
-    lappend boxes [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
-  }
-  set merged 1
-  while {$merged} {
-    set merged 0
-    set out {}
-    foreach box $boxes {
-      lassign $box a0 b0 a1 b1
-      set joined 0
-      for {set i 0} {$i < [llength $out]} {incr i} {
-        lassign [lindex $out $i] c0 d0 c1 d1
-        if {$a0 <= $c1 && $c0 <= $a1 && $b0 <= $d1 && $d0 <= $b1} {
-          lset out $i [list [expr {min($a0, $c0)}] [expr {min($b0, $d0)}] [expr {max($a1, $c1)}] [expr {max($b1, $d1)}]]
-          set joined 1
-          set merged 1
-          break
+      set i0 [expr {max(0, ([$box xMin] - $grow - [$die xMin]) / $tile)}]
+      set i1 [expr {min($columns - 1, ([$box xMax] + $grow - [$die xMin]) / $tile)}]
+      set j0 [expr {max(0, ([$box yMin] - $grow - [$die yMin]) / $tile)}]
+      set j1 [expr {min($rows - 1, ([$box yMax] + $grow - [$die yMin]) / $tile)}]
+      for {set j $j0} {$j <= $j1} {incr j} {
+        for {set i $i0} {$i <= $i1} {incr i} {
+          dict set tiles [list $j $i] 1
         }
       }
-      if {!$joined} {
-        lappend out $box
-      }
     }
-    set boxes $out
+  }
+
+  # runs of up to three tiles along each row
+  set boxes {}
+  set run {}
+  foreach key [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $tiles]]] {
+    lassign $key j i
+    if {[llength $run] && [lindex $run 0] == $j && [lindex $run 2] == $i - 1 && $i - [lindex $run 1] < 3} {
+      lset run 2 $i
+      continue
+    }
+    if {[llength $run]} {
+      lappend boxes $run
+    }
+    set run [list $j $i $i]
+  }
+  if {[llength $run]} {
+    lappend boxes $run
   }
   set handle [open $file w]
   foreach box $boxes {
-    puts $handle $box
+    lassign $box j i0 i1
+    puts $handle [list [expr {[$die xMin] + $i0 * $tile}] [expr {[$die yMin] + $j * $tile}] \
+      [expr {min([$die xMax], [$die xMin] + ($i1 + 1) * $tile)}] \
+      [expr {min([$die yMax], [$die yMin] + ($j + 1) * $tile)}]]
   }
   close $handle
-  puts "eco: [llength $boxes] check boxes around [dict size $nets] rerouted nets"
+  puts "eco: [llength $boxes] check boxes over [dict size $tiles] tiles of 20 um around [dict size $nets] rerouted nets"
 }
 
 # The check runs on the database of the round (flow/eco_check.tcl) and, in
