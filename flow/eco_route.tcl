@@ -154,7 +154,7 @@ proc write_boxes {nets file} {
   # runs of up to three tiles along each row
   set boxes {}
   set run {}
-  foreach key [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $tiles]]] {
+  foreach key [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $tiles]]] {
     lassign $key j i
     if {[llength $run] && [lindex $run 0] == $j && [lindex $run 2] == $i - 1 && $i - [lindex $run 1] < 3} {
       lset run 2 $i
