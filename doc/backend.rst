@@ -266,11 +266,14 @@ routing check, which reads every net as a routed net, found nine markers in
 its database, each between a rerouted and a held net: corner spacing on M2,
 M4 and M5, end-of-line keep-out and spacing on M4 around ``net5815``, and
 an M2 short between ``net5815`` and ``buffer_rdata[1762]``. Each route is
-therefore followed by a round of checks. The first step writes boxes around
-the guides of the nets it routed, grown by 2 um and merged where they
-overlap, and ``flow/eco_check.tcl`` runs the router's own checker
-(``drt::check_drc -box``) over each box twice, on the round's database and
-on the final database before the ECO. The second run is needed because,
+therefore followed by a round of checks. Each route writes the 20 um tiles
+of the die that a guide of a rerouted net touches, grown by 2 um, as check
+boxes of up to three tiles along a row, and ``flow/eco_check.tcl`` runs the
+router's own checker (``drt::check_drc -box``) over each box twice, on the
+round's database and on the final database before the ECO. One box per net
+does not serve, because the clock nets span most of the die: in run r12 the
+merged boxes became one box over 64% of it, and the checker passed 49 GB on
+the final database, which holds the fill. The second run is needed because,
 with the flow's guides and gcell grid, the checker reports markers that
 sign-off does not: 8 in three boxes of run r10's final database, whose
 routing passed sign-off with none. Only markers that the round's database
@@ -278,8 +281,13 @@ has and the final one has not count. Where some are left,
 ``flow/eco_round.tcl`` removes the wires of every net on such a marker and
 of every net whose guides come within 1 um of one, routes them globally and
 then held as above, and the next round checks again. After the third round
-the stage goes on with what is left, which sign-off then reports. Each
-check box took 7 to 16 s in a probe on run r10's ECO database.
+the stage goes on with what is left, which sign-off then reports. In run
+r12 the 36 boxes of the first round (72 tiles, half the die) took 598 s on
+the final database and 531 s on the round's, at about 7 GB each. The
+checker gave 532 markers on the final database, mostly end-of-line
+keep-out, and 543 on the round's, 11 of them new: two M2 shorts, two
+corner-spacing markers and end-of-line and minimum-width markers on M3
+beside a clock leaf net and ``store_check``.
 
 The design is then filled, and the database, the DEF and the GDS are
 written under ``build/eco/``. They are written also when nothing has
