@@ -128,6 +128,17 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - see record
      -
      - r11_eco_trial.rst
+   * - r12
+     - 9
+     - build from an empty folder to GDS, ECO with clock repeaters and two
+       check rounds, full sign-off of the ECO database
+     - +7.2 (sign-off, ECO database)
+     - 0
+     - -4.9 at FF (3 endpoints)
+     - 0
+     - 33 routing markers, 2 drc markers
+     - 9,234
+     - r12_clean_build.rst
 
 ``signoff.csv`` holds the main figures of the last full sign-off run, written
 by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is
