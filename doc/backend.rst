@@ -213,7 +213,12 @@ The first step reads the flow SDC and removes the fillers. It then, in order:
   at their centroid, fed from the repeater. Both are BUFx16f in SLVT. The
   session's arrivals on sign-off's parasitics put run r10's worst port
   register 4 ps above sign-off's own figure, and the next port register at
-  29 ps, so 40 ps picks out the 11 and no other;
+  29 ps, so 40 ps picks out the 11 and no other. In run r12 the session
+  put all 11 within 1.5 ps of the mean, but the new nets had no wires
+  then. Routed, the port leaf buffer took 39.7 ps at FF to its 10
+  registers, and sign-off measured 48.7 ps at SS and 47.3 ps at FF, one
+  register over at each corner, and a hold miss of 4.9 ps on the scan
+  input of lane 1's check flop;
 - repairs slew and capacitance, then setup with a margin of 5 ps and hold
   with a margin of 5 ps, at both corners. Pin swaps, gate cloning and
   buffer removal are left out, because they change the loads of nets that
@@ -287,7 +292,14 @@ the final database and 531 s on the round's, at about 7 GB each. The
 checker gave 532 markers on the final database, mostly end-of-line
 keep-out, and 543 on the round's, 11 of them new: two M2 shorts, two
 corner-spacing markers and end-of-line and minimum-width markers on M3
-beside a clock leaf net and ``store_check``.
+beside a clock leaf net and ``store_check``. The second round rerouted
+the 495 nets on or near them with no router violation left, and removed
+both shorts, but its check found 101 new markers. Sign-off's routing check
+of run r12's ECO database, which was filled from the second round without
+a third, found 33 of them (corner spacing on M2, M4 and M5, end-of-line
+rules on M3 and M5). Rerouting the neighbours of each marker as well adds
+new wires beside held copies faster than it removes markers, so the rounds
+do not converge on this block as they stand.
 
 The design is then filled, and the database, the DEF and the GDS are
 written under ``build/eco/``. They are written also when nothing has

@@ -55,22 +55,24 @@ and the integration notes list each one and how it was checked.
 Building
 --------
 
-The tools are those named in the README. A full build takes about four
-hours on 8 threads, most of it in detailed routing, and needs up to 35 GB.
+The tools are those named in the README. A full build takes about five
+hours on 8 threads, most of it in detailed routing, and needs up to 35 GB,
+so it must run alone on a 48 GB machine.
 
 #. ``make signoff SIGNOFF_ARGS=--record`` builds every stage from
-   synthesis to the final database and GDS, runs ``signoff run
-   signoff/bitonto_itc.toml``, then the project's own checks on the final
-   netlist and the IR map, and ends with one ``VERDICT:`` line.
-#. Where the ECO stage is part of the release, ``make eco`` repairs the
-   final database on the parasitics and hold reports of that sign-off run,
-   and ``signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc``
-   signs the ECO database off.
-#. ``make handoff`` builds the views from the ECO database where it exists
-   and from the final database otherwise (``HANDOFF_STAGE`` selects one). It
-   refuses a database, GDS or mode SDC that differs from what the last
-   sign-off run read, then reads each view once and writes
-   ``build/handoff/load.log``.
+   synthesis to the final database and GDS, runs sign-off's extraction and
+   timing of the final database, the ECO stage on those parasitics and
+   hold reports, then ``signoff run signoff/bitonto_itc.toml -D
+   stage=eco/bitonto_itc`` on the ECO database, the project's own checks on
+   the ECO netlist and the IR map, and ends with one ``VERDICT:`` line.
+#. ``signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc
+   --release`` then judges the same database against the release bars in a
+   run of its own, since sign-off does not take ``--record`` and
+   ``--release`` together.
+#. ``make handoff`` builds the views from the ECO database (``HANDOFF_STAGE``
+   selects another one). It refuses a database, GDS or mode SDC that
+   differs from what the last sign-off run read, then reads each view once
+   and writes ``build/handoff/load.log``.
 
 Verdict and open items
 ----------------------
