@@ -204,6 +204,35 @@ placing and routing the clock edits first and repairing in a second pass.
 
 .. image:: r12_routed.png
 
+Own checks on the ECO database
+------------------------------
+
+The commands of the ``make signoff`` recipe's own checks ran by hand on the
+ECO database, since ``make`` would have run the ECO again after its scripts
+changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan flush (``tests/scan_flush/run.sh``)
+     - pass: 16 chains, 9,038 flops (565 a chain), 629 shift cycles, the
+       13,310 cells of the chains simulated in Icarus Verilog without delays
+   * - four-state reset, RTL and ECO netlist
+     - pass
+   * - Vt mix
+     - pass: SLVT 16.3% of 64,214 cells (at most 35%)
+   * - IR map at 1.25 times the load
+     - pass: VDD 1.830%, VSS 1.753% (at most 3%)
+
+Sign-off's gatesim ran every bench test, the mbist test among them, on the
+ECO netlist in Verilator without cell delays, from four seeds each: 16 of 16
+passed. The floorplan check was not run again; its inputs are run r10's
+floorplan and placement, which this run reproduced.
+
+.. image:: r12_ir_map.png
+
 Not run
 -------
 
