@@ -226,9 +226,10 @@ changed:
    * - IR map at 1.25 times the load
      - pass: VDD 1.830%, VSS 1.753% (at most 3%)
 
-Sign-off's gatesim ran every bench test, the mbist test among them, on the
-ECO netlist in Verilator without cell delays, from four seeds each: 16 of 16
-passed. The floorplan check was not run again; its inputs are run r10's
+Sign-off's gatesim ran the 8 bench tests, the mbist test among them, on
+the synthesis netlist and on the ECO netlist in Verilator without cell
+delays (``-DFUNCTIONAL``), from four seeds each (seed1, seed2, seed3,
+ones): 16 of 16 items passed. The floorplan check was not run again; its inputs are run r10's
 floorplan and placement, which this run reproduced.
 
 .. image:: r12_ir_map.png
