@@ -234,10 +234,35 @@ floorplan and placement, which this run reproduced.
 
 .. image:: r12_ir_map.png
 
+Hand-off views
+--------------
+
+``make handoff`` built every view from the ECO database in the clone in 12
+min, after checking that the sign-off run had read exactly that database
+and GDS. Some lines of ``build/handoff/load.log``::
+
+   handoff: abstract bitonto_itc 188.032 x 300.851 um, class BLOCK
+   handoff: abstract VDD POWER pin shapes M8 49 M9 31
+   handoff: build/handoff/bitonto_itc.v linked as bitonto_itc: 64226 instances
+     (CORE 64211 BLOCK 12 CORE_TIEHIGH 3), 66386 nets, 624 ports
+   handoff: build/handoff/bitonto_itc_physical.v linked as bitonto_itc: 934902
+     instances (CORE_SPACER 864166 CORE_WELLTAP 6510 CORE 64211 BLOCK 12
+     CORE_TIEHIGH 3), 66388 nets, 626 ports
+   handoff: build/handoff/bitonto_itc_FF.spef annotates every driver with a load
+   handoff: func FF setup WNS 150.2 ps, hold WNS -4.0 ps, mean register clock
+     arrival 224.7 ps
+   handoff: model FF input setup WNS 190.1 ps (noc_rx_data[86]), input hold
+     WNS 24.8 ps (scan_in[14]), output setup WNS 153.7 ps (scan_out[13]),
+     output hold WNS 52.3 ps (scan_out[3])
+
+The netlist with the SPEF shows the same hold miss at scan_in[14] as
+sign-off. The Liberty model does not: it times the port against the
+model's own clock latency, not the lane 1 check flop's late clock.
+
 Not run
 -------
 
-- the release run (``--release``) and the hand-off views of this database;
+- the release run (``--release``);
 - a third ECO check round, and any ECO step on the hold misses, the port
   skew or the markers;
 - the placed-timing reports of ``make place``, which ``make signoff`` does

@@ -57,7 +57,7 @@ endpoints) and port skew (1 register 1.6 ps over), both from the ECO's
 clock edits being repaired before their nets were routed. No `make signoff`
 has run from an empty build folder to its end at one commit: run r12
 stopped twice in the ECO part and was resumed after each fix (see its
-record). The hand-off views have not been built from run r12's database.
+record). `make handoff` built every view from run r12's ECO database.
 The ECO's detailed route needs up to 35 GB, so it must run alone on this
 machine.
 The block is flat, so no flat-timing script across levels is needed.
