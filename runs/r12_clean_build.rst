@@ -256,8 +256,9 @@ and GDS. Some lines of ``build/handoff/load.log``::
      output hold WNS 52.3 ps (scan_out[3])
 
 The netlist with the SPEF shows the same hold miss at scan_in[14] as
-sign-off. The Liberty model does not: it times the port against the
-model's own clock latency, not the lane 1 check flop's late clock.
+sign-off. Under the same budgets the FF Liberty model gives +24.8 ps on
+that port; the cause of the difference was not looked into, and a top
+that times the block from its Liberty model would not see this miss.
 
 Not run
 -------
