@@ -9,8 +9,9 @@ has one supply pair, VDD and VSS, which it takes from C4 bumps placed
 directly over it on its own M9 straps. The chip places the block, connects
 its signal pins from outside its outline, and routes nothing over it.
 
-The design is not signed off. The last full run (run r08) ended with
-SIGNOFF FAIL, and every miss stands in ``signoff/pending`` with its figure.
+The design is not signed off. The last full sign-off run, on the ECO
+database of run r12, ended with SIGNOFF FAIL on routing, drc, slack and
+clocks, and every miss stands in ``signoff/pending`` with its figure.
 The views below are built from whichever database the last sign-off run
 read, and the figures in this document name the run that made them.
 
@@ -22,8 +23,7 @@ signoff``. It takes the ECO database (``build/eco/bitonto_itc``) where one
 exists and the final database otherwise, and ``HANDOFF_STAGE`` selects
 another one. It stops unless the last sign-off run read exactly that
 database and GDS and the three mode SDCs, because the parasitics are that
-run's. On run r08's database it took 8 minutes on 4 threads, and no session
-needed more than 1.6 GB.
+run's. On run r12's ECO database it took 12 minutes on 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -61,28 +61,30 @@ kit's cell LEFs. OpenSTA reads the logic netlist with the SPEF and the
 cell libraries of each corner and times it with ``func.sdc``, and each
 Liberty model
 is timed by OpenSTA under the one-instance top with the NoC and sideband
-budgets of ``func.sdc``. On run r08's final database every view loaded:
+budgets of ``func.sdc``. On run r12's ECO database every view loaded:
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - view
-     - result (run r08)
+     - result (run r12, ECO database)
    * - abstract
-     - 208.125 x 333.000 um, class BLOCK, 624 signal pins, VDD pin with 49
+     - 188.032 x 300.851 um, class BLOCK, 624 signal pins, VDD pin with 49
        M8 and 31 M9 straps, VSS pin with 50 and 31
    * - ``bitonto_itc.v``
-     - 64,212 instances (12 macros, 3 tie cells), 66,353 nets, 624 ports
+     - 64,226 instances (12 macros, 3 tie cells), 66,386 nets, 624 ports
    * - ``bitonto_itc_physical.v``
-     - 923,473 instances (851,301 fill, 7,960 taps), 626 ports with VDD
+     - 934,902 instances (864,166 fill, 6,510 taps), 626 ports with VDD
        and VSS
    * - SPEF with netlist
-     - every driver that has a load annotated at each corner. The 781
-       unannotated drivers are the 776 dummy loads of the clock tree and
+     - every driver that has a load annotated at each corner. The 762
+       unannotated drivers are the 757 dummy loads of the clock tree and
        the 5 unread header inputs.
    * - ``func.sdc`` on netlist and SPEF
-     - setup -4.9 ps at SS, hold -5.7 ps at FF, as sign-off read them
+     - setup 7.3 ps at SS and hold -4.0 ps at FF, the hold miss at
+       ``scan_in[14]`` that sign-off found. Sign-off reported 7.2 ps and
+       -4.9 ps.
    * - Liberty models
      - linked at SS, FF and TT, port slacks in the table under Limits of
        the views
@@ -227,12 +229,27 @@ must therefore place the block so that its lower-left corner lies 25 um
 polarity.
 
 The static drop limit of the specification is 3% per rail at 1.25 times
-the peak power, from the bumps to the cells. The block alone reached 3.63%
-on VDD and 3.85% on VSS at 1.25 times the peak, with ideal bumps (run r08,
-open in ``signoff/pending``),
-so no part of the limit is left for the package and the chip. A chip
-budget for the bump and package drop has to be agreed against the block's
-final figure.
+the peak power, from the bumps to the cells. Sign-off measured the block
+alone on run r12's ECO database at the peak, with ideal supplies at the
+bumps, and the IR map of the same database was taken at 1.25 times the
+load.
+
+.. list-table:: Static drop of the block alone (run r12, ECO database)
+   :header-rows: 1
+
+   * - rail
+     - at the peak
+     - at 1.25 times the load
+   * - VDD
+     - 1.46% (9.23 mV)
+     - 1.830%
+   * - VSS
+     - 1.40% (8.84 mV)
+     - 1.753%
+
+Both rails stay under the 3% limit, so the block leaves the rest of the 3%
+to the package and the chip. A chip budget for the bump and package drop
+has to be agreed against the block's final figure.
 
 Clocks and modes
 ----------------
@@ -275,7 +292,7 @@ rising edges from the edge at which the pin register first samples
 and overwrites every memory (see the interface document, Memory BIST).
 
 The 16 scan chains start at ``scan_in[i]`` and end at ``scan_out[i]``,
-balanced to within one flop (9,038 scan flops in run r08). ASAP7's scan
+balanced to within one flop (9,038 scan flops in run r12). ASAP7's scan
 flop has only an inverted output, so every chain inverts at each stage. In
 ``shift`` every scan port has 40% of the shift period (4 ns) outside the
 block, and every other port the same share.
@@ -286,21 +303,21 @@ clock the router's and the control processor's registers at the block's
 mean register arrival, and every picosecond of skew between them comes out
 of the budgets below.
 
-.. list-table:: Mean register clock arrival behind the ``clk`` pin (run r08)
+.. list-table:: Mean register clock arrival behind the ``clk`` pin (run r12, ECO database)
    :header-rows: 1
 
    * - corner
      - with an ideal edge at the pin (ps)
      - with a BUFx4 driving the pin, as sign-off (ps)
    * - SS
-     - 353.1
-     - 371.3
+     - 343.0
+     - 358.7
    * - TT
-     - 272.4
-     - 283.4
+     - 263.5
+     - 273.1
    * - FF
-     - 226.5
-     - 233.6
+     - 218.4
+     - 224.7
 
 The Liberty models carry the same latency as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``.
@@ -403,7 +420,7 @@ macro is counted at the specification's estimate (fakeram7_64x256 2.5 mW,
 fakeram_256x128 3.5 mW, fakeram_256x64 2 mW), and every figure that
 includes them is an estimate.
 
-.. list-table:: Power at SS, 0.63 V, 100 C, 1.06 GHz (run r08)
+.. list-table:: Power at SS, 0.63 V, 100 C, 1.06 GHz (run r12, ECO database)
    :header-rows: 1
    :widths: 28 16 56
 
@@ -411,9 +428,9 @@ includes them is an estimate.
      - power (mW)
      - basis
    * - ``func``, backlog drain
-     - 78.2, estimate
+     - 77.8, estimate
      - sign-off power check over 1,324.9 to 1,384.3 ns of the workload
-       run: clock 10.8, registers 14.4, combinational 16.7, macros 36.2
+       run: clock 10.6, registers 14.6, combinational 16.7, macros 35.9
        (the stated estimates). Leakage is 1.2 of the total.
    * - ``func``, sustained or idle
      - not measured
@@ -443,7 +460,7 @@ Limits of the views
   hold checks use too. The models therefore read the port slacks better
   than the flat block timing with the derates of ``func.sdc``:
 
-  .. list-table:: Port slack under the ``func`` budgets (run r08)
+  .. list-table:: Port slack under the ``func`` budgets (run r12, ECO database)
      :header-rows: 1
 
      * - check at SS
@@ -451,23 +468,24 @@ Limits of the views
        - netlist, SPEF and ``func.sdc`` (ps)
        - Liberty model (ps)
      * - input setup
-       - ``noc_rx_data[143]``
-       - 34.3
-       - 98.1
+       - ``noc_rx_data[85]``
+       - 7.3
+       - 69.7
      * - input hold
        - ``scan_in[14]``
-       - 3.6
-       - 43.8
+       - 45.6
+       - 90.6
      * - output setup
-       - ``mbist_done``
-       - 75.8
-       - 78.1
+       - ``scan_out[13]``
+       - 62.4
+       - 65.8
      * - output hold
-       - ``scan_out[1]``
-       - 77.3
-       - 88.3
+       - ``noc_tx_data[208]``
+       - 90.9
+       - 106.5
 
-  At FF the input hold slack is -5.7 ps flat and +19.9 ps in the model.
+  At FF the input hold slack at ``scan_in[14]`` is -4.0 ps flat and
+  +24.8 ps in the model.
   A top should time the NoC, sideband and BIST paths flat, with
   ``bitonto_itc.v`` and the SPEF of each corner, or keep the differences
   above as margin when it uses the models.

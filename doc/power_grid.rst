@@ -101,24 +101,23 @@ The limit is 3% of the 0.63 V supply at 1.25 times the peak power, which is
 corner with the power of every instance over the drain window of the
 workload run.
 
-.. list-table:: Worst static drop, run r08 (78.16 mW at SS, 0.63 V)
+.. list-table:: Worst static drop, run r12, ECO database (77.77 mW at SS, 0.63 V)
    :header-rows: 1
 
    * - net
      - drop
      - worst pin
    * - VDD
-     - 18.3 mV, 2.90%
-     - place8286 at (130.329, 215.190)
+     - 9.23 mV, 1.46%
+     - u_egress/place5494 at (53.244, 18.090)
    * - VSS
-     - 19.4 mV, 3.08%
-     - sram_clk_lane7_u_buffer_u_sram_u_macro at (129.870, 214.920)
+     - 8.84 mV, 1.40%
+     - clkbuf_leaf_27_u_decompressor/bank_clk at (40.608, 21.060)
 
-Both worst pins lie at the east end of a cell row, against the north-west
-corner of the lane 7 macro. The rails there end at the macro halo, 10 um
-east of the M5 strap at x = 120.156 um, the last one that reaches them. The
-next strap, at x = 130.956 um, runs over the halo and the macro and has no
-rail below it.
+Both worst pins lie in the cell rows near the south edge of the die, about
+35 um below the lane 4 macro. The rails there run the full width of the
+core, and each pin lies between two M5 straps of its net 10.8 um apart,
+3.0 um (VDD) and 4.6 um (VSS) west of the nearer one.
 
 Drop by layer
 ~~~~~~~~~~~~~
@@ -130,9 +129,9 @@ network that sign-off solved, with sign-off's layer resistances, and the
 current file gives each branch's current. A branch then drops current times
 resistance. Every node is reached from a feed point by a path along which
 the voltage falls monotonically, so the drop of a node is its shortest
-distance from the feed points with these drops as lengths. In run r08 the
-rebuilt drops of all 923,473 cell pins agree with the voltage files within
-0.08 mV on both nets.
+distance from the feed points with these drops as lengths. In run r12 the
+rebuilt drops of all 934,902 cell pins agree with the voltage files within
+0.08 mV (VDD) and 0.03 mV (VSS).
 
 From the worst pin the script walks back to a feed point, taking at each
 node the neighbour of higher potential whose branch carries the most
@@ -140,7 +139,7 @@ current, and adds up the drop of each layer and via level on that path.
 Every monotone path gives the same total, and this one follows the main
 current.
 
-.. list-table:: Drop at the worst pin by level, run r08, against the split planned in BITONTO-ITC floorplan (Power grid)
+.. list-table:: Drop at the worst pin by level, run r12, ECO database, against the split planned in BITONTO-ITC floorplan (Power grid)
    :header-rows: 1
 
    * - level
@@ -149,114 +148,111 @@ current.
      - VSS (mV)
    * - M9
      -
-     - 1.19
-     - 2.68
+     - 0.69
+     - 0.08
    * - V8
      -
-     - 0.05
-     - 0.05
+     - 0.01
+     - 0.07
    * - M8
      -
-     - 0.37
-     - 0.01
+     - 1.78
+     - 2.65
    * - V7
      -
-     - 0.12
-     - 0.01
+     - 0.02
+     - 0.04
    * - M7
      -
-     - 0.00
-     - 0.76
+     - 0.16
+     - 0.36
    * - bump to M7
      - 7
-     - 1.72
-     - 3.51
+     - 2.66
+     - 3.19
    * - V6
      -
-     - 0.17
-     - 0.16
+     - 0.09
+     - 0.12
    * - M6
      -
-     - 0.57
+     - 0.23
      - 0.00
    * - V5
      -
-     - 0.58
-     - 0.54
+     - 0.26
+     - 0.34
    * - M5
      -
-     - 3.52
-     - 3.54
+     - 1.88
+     - 2.12
    * - M7 to M5
      - 5
-     - 4.84
-     - 4.23
+     - 2.47
+     - 2.58
    * - V4, V3, V2 stack
      -
-     - 1.58
-     - 1.34
+     - 1.32
+     - 1.01
    * - M2 and M1 rails, V1
      -
-     - 10.09
-     - 10.23
+     - 2.74
+     - 2.04
    * - M5 to the cells
      - 3
-     - 11.67
-     - 11.57
+     - 4.06
+     - 3.04
    * - total
      - 15
-     - 18.23
-     - 19.32
+     - 9.19
+     - 8.81
 
-The cell rails take the most, about 10 mV on each net, and most of it is
-on M2, which is the lower-resistance rail of the pair. This is the 10 um
-run from the last M5 strap to the rail end. Where a rail runs between two
-stacks 10.8 um apart, it adds at most 4.0 mV (VDD) and 3.8 mV (VSS) to the
-drop of the better of the two stacks, and less than 2.0 mV at 99% of its
-nodes. M5 comes second with 3.5 mV, on the few microns of 0.12 um strap
-between the rail stacks and the nearest M6 strap, which carry the current
-of every row in between. The upper grid is well inside its share: 1.7 mV
-on VDD, and 3.5 mV on VSS, whose current runs 23 um along M9 from feed
-points 34 um to the south.
+The drop is spread over the levels. The two upper parts stay well inside
+their planned shares, while the part from M5 to the cells exceeds its 3 mV
+by 1.06 mV on VDD and 0.04 mV on VSS, and the totals stay within 15 mV. The
+upper grid takes 2.7 mV on VDD and 3.2 mV on VSS, most of it on M8, and M5
+takes about 2 mV on each net between the rail stacks and the nearest M6
+strap. The cell rails take 2.7 mV (VDD) and 2.0 mV (VSS) over the 3.0 and
+4.6 um from the nearer strap's stack to the pin.
 
-.. list-table:: Drop of the node of each layer nearest the worst pin, run r08
+.. list-table:: Drop of the node of each layer nearest the worst pin, run r12, ECO database
    :header-rows: 1
 
    * - layer
      - VDD (mV)
      - VSS (mV)
    * - M9
-     - 0.99
-     - 2.71
+     - 2.30
+     - 3.09
    * - M8
-     - 1.05
-     - 2.74
+     - 2.30
+     - 3.08
    * - M7
-     - 1.06
-     - 2.74
+     - 2.39
+     - 2.88
    * - M6
-     - 1.21
-     - 2.73
-   * - M5 (strap over the halo, no rail below)
-     - 1.21
-     - 2.73
-   * - M4 and M3 (stack of the last strap that reaches the rail, 10 um west)
-     - 7.0 to 7.7
-     - 8.1 to 8.7
+     - 2.99
+     - 3.31
+   * - M5 (nearest strap, 3.0 um east for VDD, 4.6 um east for VSS)
+     - 5.13
+     - 5.77
+   * - M4 and M3 (stack of that strap)
+     - 5.5 to 6.1
+     - 6.1 to 6.5
    * - M2
-     - 18.23
-     - 19.27
+     - 9.17
+     - 8.79
    * - M1
-     - 18.23
-     - 19.32
+     - 9.19
+     - 8.81
 
-Directly above the worst pin the grid is within 1 to 3 mV of the feed
-points on every layer from M5 up. Nearly all of the drop lies between that
-grid and the rail end, which has no strap above it.
+Directly above the worst pin the grid is within 2.3 to 3.3 mV of the feed
+points on every layer from M6 up. The rest of the drop lies on the M5
+strap, its stack and the rail between that stack and the pin.
 
 The split is made by::
 
-    python3 tests/ir_layers.py /var/cache/bitonto_itc/r08_db/signoff/bitonto_itc/ir
+    python3 tests/ir_layers.py /var/cache/bitonto_itc/release/bitonto_itc/build/signoff/bitonto_itc/ir
 
 which reads ``VDD.tcl`` and ``VSS.tcl`` beside the current and voltage
 files for the resistances, supply and feed points, and the database in
@@ -317,54 +313,54 @@ adds each macro's estimate from the specification (2.5 mW for a lane
 buffer, 3.5 mW for a seed store and 2.0 mW for the expected-signature
 SRAM).
 
-.. list-table:: Power of run r08 (drain window, 59.4 ns, SS)
+.. list-table:: Power of run r12, ECO database (drain window, 59.4 ns, SS)
    :header-rows: 1
 
    * - part
      - mW
    * - cells, internal
-     - 23.29
+     - 23.28
    * - nets, switching
-     - 22.20
+     - 21.82
    * - cells, leakage
      - 1.17
    * - macros, estimates (9 x 2.5 + 2 x 3.5 + 2.0)
      - 31.50
    * - total
-     - 78.16
+     - 77.77
 
-The macro group of the same run is 36.21 mW. It holds the 31.50 mW of
-estimates and 4.71 mW of switching power on the nets that the macros drive,
+The macro group of the same run is 35.93 mW. It holds the 31.50 mW of
+estimates and 4.43 mW of switching power on the nets that the macros drive,
 because the power of a net is booked to its driver. The macros' Liberty
-copies add no internal power and no leakage, so these 4.71 mW are the
-switching of the read-data outputs alone. The lane buffers give 0.55 to
-0.64 mW each, except lane 3 with none. Lane 3 is the lane that the
+copies add no internal power and no leakage, so these 4.43 mW are the
+switching of the read-data outputs alone. The lane buffers give 0.41 to
+0.70 mW each, except lane 3 with none. Lane 3 is the lane that the
 workload run holds back, and in the drain window its flits bypass its
 buffer. The seed stores and the expected-signature SRAM give 0.01 mW
-together. The same 4.71 mW are part of the 22.20 mW of switching, so they
+together. The same 4.43 mW are part of the 21.82 mW of switching, so they
 are counted once in the total, and the groups add up to it as well.
 
-.. list-table:: Power groups of run r08
+.. list-table:: Power groups of run r12, ECO database
    :header-rows: 1
 
    * - group
      - mW
    * - clock
-     - 10.83
+     - 10.56
    * - sequential
-     - 14.44
+     - 14.56
    * - combinational
-     - 16.68
-   * - macro (estimates 31.50, driven nets 4.71)
-     - 36.21
+     - 16.71
+   * - macro (estimates 31.50, driven nets 4.43)
+     - 35.93
    * - total
-     - 78.16
+     - 77.77
 
 The estimates are taken as the macros' own power. If they were meant to
-include the charge of the read buses, those 4.71 mW would be counted twice
-and the total would be 73.45 mW. The IR analysis draws each instance's
+include the charge of the read buses, those 4.43 mW would be counted twice
+and the total would be 73.34 mW. The IR analysis draws each instance's
 power at its own supply pins, so a lane buffer draws its 2.5 mW estimate
-plus about 0.6 mW for its output nets.
+plus about 0.55 mW for its output nets.
 
 Judging a grid change before sign-off
 -------------------------------------
@@ -376,9 +372,9 @@ The power and ir checks run on the routed database before fill::
 They read ``build/route/route.odb`` and the macros' Liberty copies in
 ``build/kit``. The GDS that ``[files]`` names for the stage is not read.
 On run r08's routed database this took 11 min 4 s (power 278 s, ir 660 s)
-on a shared machine. The power is the same as on the final database, and
-the drop is 0.03 points higher. The worst VDD pin moves to another rail end
-of the same kind, against the west edge of the expected-signature SRAM.
+while other runs used the machine. The power was the same as on run r08's
+final database, and the drop 0.03 points higher. The worst VDD pin moved to
+another rail end, against the west edge of the expected-signature SRAM.
 
 .. list-table:: Drop of run r08 on the routed and the final database
    :header-rows: 1
