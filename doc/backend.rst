@@ -247,15 +247,29 @@ in this order:
    its worst path, the launching register included and the capturing one
    left out, are made one flavour slower where that raises the endpoint's
    hold slack and leaves each output of the cell at least the setup margin.
+#. For each endpoint still below the hold margin, the clock buffers that
+   clock only the launching register are made one flavour slower and those
+   that clock only the capturing register one flavour faster, leaf buffers
+   first. A swap is kept where it raises the endpoint's hold slack, lowers
+   neither the worst hold slack below its margin nor the worst setup slack
+   below its margin, and leaves no port register further from the mean
+   than the worst so far or the 43 ps target.
 
-Setup and hold alternate for up to four passes. The swaps are listed in
+Setup, hold and the clock swaps for hold alternate for up to four passes. The swaps are listed in
 ``build/eco/swaps.txt`` (instance, old and new cell), and the database, the
 DEF and the GDS are written under ``build/eco/``, also when nothing has
 changed, so that sign-off always reads the ECO database. Swaps cannot fix
 everything: a port register whose lateness comes from wire delay gains
-little at FF from faster buffers, and a hold path whose cells are all RVT
-already has nothing left to slow down. What remains is reported by
-sign-off.
+little at FF from faster buffers, and the clock swaps for hold stop at the
+flavours at either end. What remains is reported by sign-off.
+
+The clock swaps for hold were added for a scan hop of run r16 whose data
+cells were all RVT after the third kind of swap. Its two registers hang on
+leaves whose parent nets span about 100 um and 180 um, and sign-off's extraction
+put them 70 ps apart at FF where the route stage's global-route estimate
+had 37 ps. On r16's final database the ECO made four clock buffers on the
+two branches slower or faster and raised the hop from -11.2 ps to +6.1 ps
+in its own view.
 
 Results
 -------

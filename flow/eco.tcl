@@ -436,12 +436,96 @@ proc repair_hold {} {
   return $changed
 }
 
+# clocks of hold paths
+# A hold path whose data cells are all RVT can still gain from its clocks.
+# Each buffer that clocks only the launching side is made one flavour
+# slower, and each that clocks only the capturing side one flavour faster,
+# leaf buffers first. A swap is kept where it raises the endpoint's hold
+# slack, lowers neither worst hold below its margin nor worst setup below
+# its margin or its present value, whichever is lower, and puts no port
+# register further from the mean than the worst so far or the target. In
+# run r16 a scan hop between two leaves 70 ps apart kept -11.2 ps at FF
+# after its data cells had all been made RVT.
+proc clock_candidates {launch capture} {
+  set launch_side [clock_drivers $launch]
+  set capture_side [clock_drivers $capture]
+  set candidates {}
+  foreach buffer $launch_side {
+    if {[lsearch -exact $capture_side $buffer] < 0} {
+      lappend candidates [list [llength $candidates] $buffer -1]
+    }
+  }
+  set index 0
+  foreach buffer $capture_side {
+    if {[lsearch -exact $launch_side $buffer] < 0} {
+      lappend candidates [list $index $buffer 1]
+      incr index
+    }
+  }
+  return [lsort -integer -index 0 $candidates]
+}
+
+proc repair_hold_clocks {} {
+  set changed 0
+  set found {}
+  foreach path [find_timing_paths -path_delay min -sort_by_slack \
+      -slack_max $::hold_margin -group_path_count 200 -endpoint_path_count 1] {
+    set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+    set capture [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$launch eq "" || $capture eq ""} {
+      continue
+    }
+    lappend found [list [get_property $path endpoint] [sta::sta_to_db_inst $launch] [sta::sta_to_db_inst $capture]]
+  }
+  foreach entry $found {
+    lassign $entry endpoint launch capture
+    if {[$launch findITerm CLK] eq "NULL" || [$capture findITerm CLK] eq "NULL"} {
+      continue
+    }
+    foreach candidate [clock_candidates $launch $capture] {
+      lassign $candidate order buffer direction
+      if {[endpoint_slack $endpoint min] >= $::hold_margin} {
+        break
+      }
+      set master [next_master $buffer $direction]
+      if {$master eq ""} {
+        continue
+      }
+      set slack [endpoint_slack $endpoint min]
+      set before [$buffer getMaster]
+      $buffer swapMaster $master
+      set trial_slack [endpoint_slack $endpoint min]
+      set trial_setup [ps [sta::worst_slack_cmd max]]
+      set trial_hold [ps [sta::worst_slack_cmd min]]
+      set trial_worst [worst_offset [port_offsets $::means]]
+      if {$trial_slack > $slack + 0.1 && $trial_hold >= min($::hold, $::hold_margin) - 0.05 && \
+          $trial_setup >= min($::setup, $::setup_margin) && $trial_worst <= max($::worst, $::skew_target) + 0.1} {
+        $buffer swapMaster $before
+        swap $buffer $master
+        set ::means [register_means]
+        set ::worst [worst_offset [port_offsets $::means]]
+        set ::setup $trial_setup
+        set ::hold $trial_hold
+        incr changed
+        puts [format "eco: clock buffer %s to %s for hold at %s, %.1f ps" [$buffer getName] [$master getName] \
+          [get_full_name $endpoint] $trial_slack]
+      } else {
+        $buffer swapMaster $before
+      }
+    }
+  }
+  return $changed
+}
+
 for {set pass 1} {$pass <= 4} {incr pass} {
   set setup_swaps [repair_setup]
   set hold_swaps [repair_hold]
-  puts [format "eco: pass %d, %d swaps for setup, %d for hold, setup %.1f ps, hold %.1f ps" $pass \
-    $setup_swaps $hold_swaps [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]]]
-  if {!$setup_swaps && !$hold_swaps} {
+  set setup [ps [sta::worst_slack_cmd max]]
+  set hold [ps [sta::worst_slack_cmd min]]
+  set clock_swaps [repair_hold_clocks]
+  puts [format "eco: pass %d, %d swaps for setup, %d for hold, %d clock buffers for hold, setup %.1f ps, hold %.1f ps" \
+    $pass $setup_swaps $hold_swaps $clock_swaps [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]]]
+  if {!$setup_swaps && !$hold_swaps && !$clock_swaps} {
     break
   }
 }
