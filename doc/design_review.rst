@@ -242,9 +242,17 @@ planned and not yet run. A run's entry says what it measured.
        misses by 19.6 ps before the ECO and by 11.2 ps after it, since its
        one hold buffer is already RVT.
      - high
-     - Not yet made. Candidates are a hold margin for scan hops at the
-       route stage that covers the estimate's error, chains that hop within
-       one clock leaf, and a faster leaf buffer in the ECO where a hold
-       path has no slower flavour left.
-     - sign-off hold at FF in the next full build
-     - open (signoff/pending)
+     - The ECO swaps clock buffers for hold where a path's data cells
+       have no slower flavour left: buffers that clock only the launching
+       register become slower and those that clock only the capturing
+       register faster, leaf buffers first, under the ECO's setup, hold
+       and port-register limits. The cause stays: the parents of both
+       leaves drive nets that span about 100 um and 180 um. Register
+       clock arrivals at FF came out 8 to 43 ps earlier in the extraction
+       than in the global-route estimate, and the hop's two ends lay at
+       either end of that range.
+     - sign-off hold at FF on r16's final database with the new ECO (run
+       r17); two full builds at the release commit
+     - run r17: hold +3.3 ps at FF, the hop not among the five worst
+       paths (+6.1 ps in the ECO's view); full builds not yet
+       run

@@ -184,6 +184,18 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - 0 (drc, lvs and routing pass)
      - 9,303
      - r16_full_build.rst
+   * - r17
+     - 9
+     - ECO of 273dfc2 (clock swaps for hold) on run r16's final database,
+       then sign-off's parasitics, electrical, slack, corners and clocks
+       checks
+     - +9.3 (sign-off)
+     - 0
+     - +3.3 at FF
+     - as r16
+     - not run
+     - as r16
+     - r17_eco_clock_swaps.rst
 
 ``signoff.csv`` holds the main figures of the last full sign-off run that
 passed (run r13), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is

@@ -19,14 +19,17 @@ placement are the project's own OpenROAD stages.
 ## Targets and results
 
 Each figure names the run that made it (runs/) and the commit of its files.
-Run r16 is the newest: one `make signoff SIGNOFF_ARGS=--record` from an
-empty build folder in a fresh clone of commit 5caead2, the files after
-release 1.0. It missed hold by one scan hop and is not signed off. Run r13
-(commit 779fa41, release 1.0) is the last run that passed.
+Run r16 is the newest full build: one `make signoff SIGNOFF_ARGS=--record`
+from an empty build folder in a fresh clone of commit 5caead2, the files
+after release 1.0. It missed hold by one scan hop and is not signed off.
+Run r17 ran the ECO of commit 273dfc2, which adds clock swaps for hold, on
+r16's final database, and sign-off's timing checks then read hold +3.3 ps
+at FF. No full build of the present files has run yet. Run r13 (commit
+779fa41, release 1.0) is the last full build that passed.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | setup WNS +9.1 ps at SS; hold WNS **-11.2 ps** at FF on one scan hop, +1.7 ps at TT (r13: +21.0 ps and +3.0 ps; a repeat build of r13's files: +8.6 ps and -0.72 ps) | r16, 5caead2 |
+| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | setup WNS +9.1 ps at SS; hold WNS **-11.2 ps** at FF on one scan hop, +1.7 ps at TT (r13: +21.0 ps and +3.0 ps; a repeat build of r13's files: +8.6 ps and -0.72 ps). With the ECO of 273dfc2 on r16's final database: setup +9.3 ps, hold +3.3 ps at FF (r17) | r16, 5caead2; r17 |
 | clock, shift | 10 ns | hold **-11.2 ps** at FF on the same scan hop (r13: setup +2,858 ps, hold +3.0 ps) | r16, 5caead2 |
 | clock port skew | at most 47.15 ps | clocks check passes (r13: 41.8 ps at SS, none of 612 port registers over) | r16, 5caead2 |
 | clock slew | 60 ps | 40.5 ps | r16, 5caead2 |
@@ -51,7 +54,8 @@ scan hop between two of the new BIST request registers, which sit on clock
 leaves 70 ps apart after extraction where the route stage's estimate had
 37 ps. The hop's one hold buffer is already RVT, so the ECO's swaps could
 raise it only from -19.6 ps. Every other check passed, and so did every own
-check. The miss stands in signoff/pending. Release 1.0 (commit 779fa41, tag
+check. The ECO now also swaps the clock buffers of such a path (run r17),
+and signoff/pending no longer lists the miss. Release 1.0 (commit 779fa41, tag
 `v1.0`, doc/release_1.0.rst) passed in run r13 but did not repeat: a second
 build of its files missed hold by 0.72 ps, because `optimize_mirroring`
 made the builds differ (run r15). The ECO stage swaps cells between
