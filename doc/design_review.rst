@@ -253,6 +253,6 @@ planned and not yet run. A run's entry says what it measured.
        either end of that range.
      - sign-off hold at FF on r16's final database with the new ECO (run
        r17); two full builds at the release commit
-     - run r17: hold +3.3 ps at FF, the hop not among the five worst
-       paths (+6.1 ps in the ECO's view); full builds not yet
-       run
+     - passes: run r17 and the full build r18 (commit 226f63c) read hold
+       +3.3 ps at FF, the hop not among the five worst paths (+6.1 ps in
+       the ECO's view); the second full build is not yet run

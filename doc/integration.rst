@@ -9,11 +9,15 @@ has one supply pair, VDD and VSS, which it takes from C4 bumps placed
 directly over it on its own M9 straps. The chip places the block, connects
 its signal pins from outside its outline, and routes nothing over it.
 
-The block is signed off. Run r13, one ``make signoff`` from an empty build
-folder at commit 779fa41, ended with SIGNOFF PASS and every own check
-passing, and ``signoff/pending`` is empty. The views below are built from
-whichever database the last sign-off run read, and the figures in this
-document name the run that made them.
+The block is signed off. Run r18, one ``make signoff`` from an empty build
+folder at commit 226f63c, ended with SIGNOFF PASS and every own check
+passing, and ``signoff/pending`` is empty. Its databases up to the ECO equal
+those of run r16, and its ECO differs from run r13's (release 1.0) by clock
+swaps for hold. The views below are built from whichever database the last
+sign-off run read, and the figures in this document name the run that made
+them. On run r18's ECO database ``make handoff`` read all nine SDCs back
+within 0.000 ps of sign-off (``runs/r18_release_build.rst``); the other
+tables below are from run r13 and were not taken again.
 
 Views
 -----

@@ -196,7 +196,18 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - not run
      - as r16
      - r17_eco_clock_swaps.rst
+   * - r18
+     - 9
+     - one ``make signoff`` from an empty folder at 226f63c: GDS, ECO,
+       full sign-off (SIGNOFF PASS, 28 passed), release run, hand-off
+     - +9.3 (sign-off, ECO database)
+     - 0
+     - +3.3 at FF
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 9,303
+     - r18_release_build.rst
 
 ``signoff.csv`` holds the main figures of the last full sign-off run that
-passed (run r13), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is
+passed (run r18), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is
 generated and is not edited by hand.

@@ -14,51 +14,46 @@ with LANES + 3 SRAM macros. The RTL is SystemVerilog, synthesis is
 OpenROAD-flow-scripts, and the floorplan, pins, power grid, scan and
 placement are the project's own OpenROAD stages.
 
-![routed layout, final database of run r16](runs/r16_routed.png)
+![routed layout, final database of runs r16 and r18](runs/r16_routed.png)
 
 ## Targets and results
 
 Each figure names the run that made it (runs/) and the commit of its files.
-Run r16 is the newest full build: one `make signoff SIGNOFF_ARGS=--record`
-from an empty build folder in a fresh clone of commit 5caead2, the files
-after release 1.0. It missed hold by one scan hop and is not signed off.
-Run r17 ran the ECO of commit 273dfc2, which adds clock swaps for hold, on
-r16's final database, and sign-off's timing checks then read hold +3.3 ps
-at FF. No full build of the present files has run yet. Run r13 (commit
-779fa41, release 1.0) is the last full build that passed.
+Run r18 is the newest: one `make signoff SIGNOFF_ARGS=--record` from an
+empty build folder in a fresh clone of commit 226f63c. It ended SIGNOFF
+PASS with every own check passing, and its databases up to the ECO equal
+those of run r16 (commit 5caead2). A second build of 226f63c from an empty
+folder has not been run yet, so release 1.0.1 is not yet made.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | setup WNS +9.1 ps at SS; hold WNS **-11.2 ps** at FF on one scan hop, +1.7 ps at TT (r13: +21.0 ps and +3.0 ps; a repeat build of r13's files: +8.6 ps and -0.72 ps). With the ECO of 273dfc2 on r16's final database: setup +9.3 ps, hold +3.3 ps at FF (r17) | r16, 5caead2; r17 |
-| clock, shift | 10 ns | hold **-11.2 ps** at FF on the same scan hop (r13: setup +2,858 ps, hold +3.0 ps) | r16, 5caead2 |
-| clock port skew | at most 47.15 ps | clocks check passes (r13: 41.8 ps at SS, none of 612 port registers over) | r16, 5caead2 |
-| clock slew | 60 ps | 40.5 ps | r16, 5caead2 |
+| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | setup WNS +9.3 ps at SS; hold WNS +3.3 ps at FF, +9.9 ps at TT (r16: +9.1 ps and -11.2 ps at FF on one scan hop, which the ECO now fixes by clock swaps) | r18, 226f63c |
+| clock, shift | 10 ns | setup +2,384 ps at SS, hold +3.3 ps at FF | r18, 226f63c |
+| clock port skew | at most 47.15 ps | 43.0 ps at SS, none of 612 port registers over | r18, 226f63c |
+| clock slew | 60 ps | 40.5 ps | r18, 226f63c |
 | placed setup, 5% of the period | at least -47 ps at SS | +59.5 ps in func and bist, TNS 0 (ideal clocks); not reported by run r13, whose placement is the same to the micron | r10, 98c5fa0 |
 | NoC port budget | 613 ps in and out | in the mode SDCs; sign-off sdc, constrained and exceptions pass | r13 |
 | fault sideband budget | 425 ps out | in the mode SDCs; sign-off sdc passes | r13 |
 | sustained vote rate | one slice every LANES cycles | 9 cycles a slice (LANES 9) | r13 bench |
 | backlog drain | one slice a cycle | 1 cycle a slice | r13 bench |
-| power, drain window at SS | not bounded | 78.0 mW, of which the macros 35.8 mW (stated estimates 31.5 mW); an estimate | r16 |
-| static IR drop | 2.4% per rail at the peak, 3% at 1.25 times | VDD 1.43%, VSS 1.45% (sign-off) | r16 |
+| power, drain window at SS | not bounded | 78.0 mW, of which the macros 35.8 mW (stated estimates 31.5 mW); an estimate | r18 |
+| static IR drop | 2.4% per rail at the peak, 3% at 1.25 times | VDD 1.44%, VSS 1.45% (sign-off); own map 1.799% and 1.814% at 1.25 times | r18 |
 | slew | Liberty's 320 ps | no pin over | r13 |
 | outline | die at most 57,000 um2 | 188.032 x 300.851 um, 56,570 um2 | r13, 779fa41 |
-| DRC, LVS, routing | clean | drc, lvs and routing pass (0 router violations); sign-off's deck ran on 118 of the die's 589 windows | r16, 5caead2 |
-| SLVT share | at most 35% of cells | 15.5% of 64,485 cells | r16, 5caead2 |
+| DRC, LVS, routing | clean | drc, lvs and routing pass (0 router violations); sign-off's deck ran on 118 of the die's 589 windows | r18, 226f63c |
+| SLVT share | at most 35% of cells | 15.5% of 64,485 cells | r18, 226f63c |
 | utilization | 48% at the floorplan | 47.6% (49.5% of the core with all repairs) | r10 and r13 |
-| cells | about 52,000 | 57,839 at synthesis at LANES 9 (11.2% over) | r16 |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | all pass; lines 99.05%, branches 98.24%, mutants 30 of 30 and 20 of 20; gatesim 16 of 16 on the ECO netlist | r16 |
+| cells | about 52,000 | 57,839 at synthesis at LANES 9 (11.2% over) | r18 |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | all pass; lines 99.05%, branches 98.24%, mutants 30 of 30 and 20 of 20; gatesim 16 of 16 on the ECO netlist | r18 |
 
-Run r16 is not signed off. Sign-off ended `SIGNOFF OPEN bitonto_itc (not
-signed off): 27 passed; open: slack`: hold at FF misses by 11.2 ps on one
-scan hop between two of the new BIST request registers, which sit on clock
-leaves 70 ps apart after extraction where the route stage's estimate had
-37 ps. The hop's one hold buffer is already RVT, so the ECO's swaps could
-raise it only from -19.6 ps. Every other check passed, and so did every own
-check. The ECO now also swaps the clock buffers of such a path (run r17),
-and signoff/pending no longer lists the miss. Release 1.0 (commit 779fa41, tag
-`v1.0`, doc/release_1.0.rst) passed in run r13 but did not repeat: a second
-build of its files missed hold by 0.72 ps, because `optimize_mirroring`
-made the builds differ (run r15). The ECO stage swaps cells between
+Run r18 is signed off, and `make handoff` on its ECO database read all
+nine hand-off SDCs back within 0.000 ps of sign-off. Run r16, the build
+before it, ended `SIGNOFF OPEN` on one scan hop whose data cells were all
+RVT after the ECO. The ECO now also swaps the clock buffers of such a path
+(run r17). Release 1.0 (commit 779fa41, tag `v1.0`, doc/release_1.0.rst)
+passed in run r13 but did not repeat: a second build of its files missed
+hold by 0.72 ps, because `optimize_mirroring` made the builds differ (run
+r15). The ECO stage swaps cells between
 threshold-voltage flavours only, so no net is routed after the main route.
 The detailed route needs up to 35 GB, so a full build must run alone on
 this machine.
@@ -78,11 +73,13 @@ found in the repeat build or the earlier runs:
 - the place and clock-tree stages leave out `optimize_mirroring`, whose
   order followed memory addresses, so that two builds of one commit give
   the same databases (run r15);
+- the ECO swaps clock buffers for a hold path whose data cells are all
+  RVT (run r17);
 - `make handoff` writes an SDC for each mode and corner that needs no
   sign-off helper, and reads each one back against sign-off's slack.
 
-Run r16 built these files. Two builds of them wrote the same placed,
-clock-tree and global-route databases (run r15).
+Runs r16 and r18 built these files and gave the same databases up to the
+ECO, detailed route included (runs r15 and r18).
 
 **RTL freeze**: for release 1.0 the RTL was frozen at commit cb71ecf. Later
 RTL changes need a reason from a report, a review or a failing test.
@@ -98,7 +95,7 @@ the protocol models.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: model tests and generated cases, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, the floorplan check, the bump-map check, the scan flush, the four-state reset run of the RTL and of the placed netlist, the Vt mix, every own check on a damaged input, and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS, sign-off's extraction and timing of the final database (`--only parasitics,slack`), the ECO stage (threshold-voltage swaps) on those parasitics, `signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc` on the ECO database, then the own checks on the ECO netlist and the IR map, and one `VERDICT:` line (about 3 h 40 min from an empty build folder in run r16, outside CI) |
+| `make signoff` | the whole flow to GDS, sign-off's extraction and timing of the final database (`--only parasitics,slack`), the ECO stage (threshold-voltage swaps) on those parasitics, `signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc` on the ECO database, then the own checks on the ECO netlist and the IR map, and one `VERDICT:` line (about 3 h 40 min from an empty build folder in runs r16 and r18, outside CI) |
 | `make eco` | the scripted ECO on the routed database, which swaps cells between threshold-voltage flavours and routes nothing |
 | `make handoff` | the hand-off views of the database that the last sign-off run read: GDS, abstract LEF, Liberty models of the func mode at SS, FF and TT, netlists, SPEF and an SDC for each mode and corner, each loaded once in OpenROAD or sta, with the SDCs read back against sign-off's slack (run it after `make signoff`) |
 | `make bad-inputs-handoff` | the read-back check of the hand-off SDCs on damaged inputs (after `make handoff`, outside CI) |
