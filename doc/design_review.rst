@@ -255,4 +255,5 @@ planned and not yet run. A run's entry says what it measured.
        r17); two full builds at the release commit
      - passes: run r17 and the full build r18 (commit 226f63c) read hold
        +3.3 ps at FF, the hop not among the five worst paths (+6.1 ps in
-       the ECO's view); the second full build is not yet run
+       the ECO's view); the second full build r19 of 226f63c gave the
+       same figures

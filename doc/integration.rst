@@ -16,7 +16,9 @@ those of run r16, and its ECO differs from run r13's (release 1.0) by clock
 swaps for hold. The views below are built from whichever database the last
 sign-off run read, and the figures in this document name the run that made
 them. On run r18's ECO database ``make handoff`` read all nine SDCs back
-within 0.000 ps of sign-off (``runs/r18_release_build.rst``); the other
+within 0.000 ps of sign-off (``runs/r18_release_build.rst``), and so did
+run r19, the second build of that commit for release 1.0.1
+(``runs/r19_repeat_build.rst``); the other
 tables below are from run r13 and were not taken again.
 
 Views

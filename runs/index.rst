@@ -207,6 +207,18 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - 0 (drc, lvs and routing pass)
      - 9,303
      - r18_release_build.rst
+   * - r19
+     - 9
+     - second ``make signoff`` from an empty folder at 226f63c on a new
+       machine: SIGNOFF PASS, 29 passed, figures equal to r18's; hand-off
+       read-back
+     - +9.3 (sign-off, ECO database)
+     - 0
+     - +3.3 at FF
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 9,303
+     - r19_repeat_build.rst
 
 ``signoff.csv`` holds the main figures of the last full sign-off run that
 passed (run r18), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is

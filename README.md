@@ -19,18 +19,18 @@ placement are the project's own OpenROAD stages.
 ## Targets and results
 
 Each figure names the run that made it (runs/) and the commit of its files.
-Run r18 is the newest: one `make signoff SIGNOFF_ARGS=--record` from an
-empty build folder in a fresh clone of commit 226f63c. It ended SIGNOFF
-PASS with every own check passing, and its databases up to the ECO equal
-those of run r16 (commit 5caead2). A second build of 226f63c from an empty
-folder has not been run yet, so release 1.0.1 is not yet made.
+Release 1.0.1 is commit 226f63c, tagged `v1.0.1` (doc/release_1.0.1.rst).
+Two `make signoff` builds from empty build folders in fresh clones of it,
+run r18 (with `--record`) and run r19 (on a new machine, compared with
+runs/signoff.csv), both ended SIGNOFF PASS with every own check passing,
+and gave the same figures to the last digit that sign-off prints.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | setup WNS +9.3 ps at SS; hold WNS +3.3 ps at FF, +9.9 ps at TT (r16: +9.1 ps and -11.2 ps at FF on one scan hop, which the ECO now fixes by clock swaps) | r18, 226f63c |
-| clock, shift | 10 ns | setup +2,384 ps at SS, hold +3.3 ps at FF | r18, 226f63c |
-| clock port skew | at most 47.15 ps | 43.0 ps at SS, none of 612 port registers over | r18, 226f63c |
-| clock slew | 60 ps | 40.5 ps | r18, 226f63c |
+| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | setup WNS +9.3 ps at SS; hold WNS +3.3 ps at FF, +9.9 ps at TT (r16: +9.1 ps and -11.2 ps at FF on one scan hop, which the ECO now fixes by clock swaps) | r18 and r19, 226f63c |
+| clock, shift | 10 ns | setup +2,384 ps at SS, hold +3.3 ps at FF | r18 and r19, 226f63c |
+| clock port skew | at most 47.15 ps | 43.0 ps at SS, none of 612 port registers over | r18 and r19, 226f63c |
+| clock slew | 60 ps | 40.5 ps | r18 and r19, 226f63c |
 | placed setup, 5% of the period | at least -47 ps at SS | +59.5 ps in func and bist, TNS 0 (ideal clocks); not reported by run r13, whose placement is the same to the micron | r10, 98c5fa0 |
 | NoC port budget | 613 ps in and out | in the mode SDCs; sign-off sdc, constrained and exceptions pass | r13 |
 | fault sideband budget | 425 ps out | in the mode SDCs; sign-off sdc passes | r13 |
@@ -40,15 +40,15 @@ folder has not been run yet, so release 1.0.1 is not yet made.
 | static IR drop | 2.4% per rail at the peak, 3% at 1.25 times | VDD 1.44%, VSS 1.45% (sign-off); own map 1.799% and 1.814% at 1.25 times | r18 |
 | slew | Liberty's 320 ps | no pin over | r13 |
 | outline | die at most 57,000 um2 | 188.032 x 300.851 um, 56,570 um2 | r13, 779fa41 |
-| DRC, LVS, routing | clean | drc, lvs and routing pass (0 router violations); sign-off's deck ran on 118 of the die's 589 windows | r18, 226f63c |
-| SLVT share | at most 35% of cells | 15.5% of 64,485 cells | r18, 226f63c |
+| DRC, LVS, routing | clean | drc, lvs and routing pass (0 router violations); sign-off's deck ran on 118 of the die's 589 windows | r18 and r19, 226f63c |
+| SLVT share | at most 35% of cells | 15.5% of 64,485 cells | r18 and r19, 226f63c |
 | utilization | 48% at the floorplan | 47.6% (49.5% of the core with all repairs) | r10 and r13 |
 | cells | about 52,000 | 57,839 at synthesis at LANES 9 (11.2% over) | r18 |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | all pass; lines 99.05%, branches 98.24%, mutants 30 of 30 and 20 of 20; gatesim 16 of 16 on the ECO netlist | r18 |
 
-Run r18 is signed off, and `make handoff` on its ECO database read all
+Runs r18 and r19 are signed off, and `make handoff` on each ECO database read all
 nine hand-off SDCs back within 0.000 ps of sign-off. Run r16, the build
-before it, ended `SIGNOFF OPEN` on one scan hop whose data cells were all
+before them, ended `SIGNOFF OPEN` on one scan hop whose data cells were all
 RVT after the ECO. The ECO now also swaps the clock buffers of such a path
 (run r17). Release 1.0 (commit 779fa41, tag `v1.0`, doc/release_1.0.rst)
 passed in run r13 but did not repeat: a second build of its files missed
@@ -115,6 +115,7 @@ Every stage reruns only when the content of its inputs changes.
 - doc/backend.rst: clock tree, SRAM clock lead, routing, fill, GDS and ECO
 - doc/power_grid.rst: the power grid, its drop budget by layer and the power split
 - doc/integration.rst: what a chip team needs to place the block and read its views
-- doc/release_1.0.rst: the release note
+- doc/release_1.0.rst: the release note of release 1.0
+- doc/release_1.0.1.rst: the release note of release 1.0.1, which replaces it
 - doc/model.rst, doc/testbench.rst, doc/protocol_models.rst, doc/own_checks.rst: verification
 - runs/: the run table and a record of each run that decided something
