@@ -143,9 +143,9 @@ is empty.
 
 Run r18's release run (``--release --out build/signoff_release``) gave
 ``SIGNOFF PASS bitonto_itc: 29 passed`` with ``record 21 of 21 items
-passed``. Run r19's own sign-off compared its figures with the
-``runs/signoff.csv`` of the release commit (run r13's figures, within
-2%); its figures equal those that run r18 recorded.
+passed``. Run r19's release run, with the ``runs/signoff.csv`` that run r18
+recorded, gave the same verdict and ``record 21 of 21 items passed``; its
+figures equal run r18's.
 
 Sign-off's DRC deck ran on 118 of the die's 589 windows, as its own note
 says. The figures that include the SRAM macros rest on their typical

@@ -112,9 +112,14 @@ After the build, in the same folder
 - ``signoff run ... --only record`` with run r18's ``runs/signoff.csv``
   in the folder stopped with ``error run: the checks that ran gave no
   figure``: the record check needs the figures of the other checks in the
-  same run. The full release run (``--release --out
-  build/signoff_release``, -j 7) with run r18's ``runs/signoff.csv`` was
-  started at 15:14; its result is not part of this record.
+  same run.
+- The full release run, ``signoff run signoff/bitonto_itc.toml -D
+  stage=eco/bitonto_itc -j 7 --release --out build/signoff_release``,
+  with run r18's ``runs/signoff.csv`` copied into the folder (15:14 to
+  16:07)::
+
+     PASS  record       21 of 21 items passed, 0 s
+     SIGNOFF PASS bitonto_itc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not run: a new routed picture (the figures equal run r18's, whose routed
 database equals run r16's, so ``runs/r16_routed.png`` still shows it).
