@@ -41,8 +41,8 @@ with both corners loaded (SS for setup and FF for hold).
 Clock tree
 ----------
 
-The tree is built from BUFx12_ASAP7_75t_L alone, root and branches, with
-sink clustering. The platform estimates clock wires at 51 ohm/um, so the
+The tree is built from BUFx12_ASAP7_75t_L, root and branches, with sink
+clustering, and its leaf buffers are then sized to their loads (below). The platform estimates clock wires at 51 ohm/um, so the
 tree is built and timed with the RC of M5, on which it is routed together
 with M4, M6 and M7. Every register leaf hangs either on the free tree or
 behind one of the 11 clock gates (ICGx1), each of which gets a balanced
@@ -68,6 +68,22 @@ parasitics, before repair, the worst hold, on the ``noc_rx_data`` inputs,
 then read -19.8 ps against -2.4 ps with the dummy loads, and the repair ended at
 -2.7 ps of setup on ``noc_rx_data[84]`` against +15.4 ps. The loads are kept
 for that margin.
+
+Each leaf buffer then takes the smallest of BUFx4f, BUFx5, BUFx6f, BUFx8
+and BUFx10 (LVT) that keeps the mean arrival at its registers within 2 ps
+of the BUFx12's at SS and at FF, with an output slew no worse than the
+worst leaf slew of the BUFx12 tree (32.2 ps at SS on run r21's placement).
+The 108 leaves that clock port registers keep their BUFx12. Each size is
+tried on all leaves at once, with the wires estimated again in full, since
+the estimate that follows one swapMaster moved other trees by 5 ps and did
+not return when the swap was undone. The leaves that the final mix puts
+outside the window, because a smaller leaf loads its parent net less, are
+tried again at every size, twice. On run r21's placement 574 of the 700
+leaves took a smaller buffer (201 BUFx5, 310 BUFx8, 44 BUFx10, 19 BUFx4f),
+the furthest leaf ended 4.4 ps from its first arrival, and the clock power
+on the flow's estimate at the end of the tree stage fell from 7.20 mW to
+6.37 mW, with the worst port register 35.8 ps from the mean against
+36.1 ps.
 
 Each tree buffer is then moved over the nearest M5 strap pair in its own
 row, before legalization. A BUFx12 of the tree draws three to ten times the
@@ -203,6 +219,20 @@ two margins left 1,631 hold buffers at this stage against 1,818 with 10 ps
 each, and global-route repair, with the setup margin kept during its hold
 repair (below), then ended at +20.9 ps of setup and +9.9 ps of hold with
 69,214 instances, against +15.4 ps, +7.7 ps and 69,348 in run r20.
+
+The gap is not the same for every kind of endpoint. On run r21 the SRAM
+inputs read their hold 9.8 ps above sign-off at this stage (median of 122,
+16.8 ps at the 95th percentile) and 13.3 ps above it after global routing
+(median of 109, 20.4 ps), against -5.4 and +0.1 ps (tree) and -4.5 and
++0.5 ps (global route) at register data and scan inputs. The macros' clocks
+come out about 7 ps later against the register leaves once extracted, and
+51 of the 70 endpoints within 10 ps of sign-off's worst hold before the ECO
+were SRAM inputs. Both hold repairs therefore give the SRAM clock pins a
+hold uncertainty of their own for the repair alone, 8 ps plus the 95th
+percentile of that gap plus 3 ps, less the stage's hold margin: 20 ps after
+the tree and 22 ps after global routing. On run r21's placement with the
+sized leaves, global-route repair then ended at +29.1 ps of setup and
++7.6 ps of hold with 69,125 instances.
 
 After global routing the design is repaired again on
 the parasitics of the global routes, for slew and capacitance first, then

@@ -38,6 +38,149 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -distance_between_buffers 60
 
+# leaf buffers sized to their loads
+# The tree builder gives all of its leaves a BUFx12. Each leaf takes the
+# smallest buffer that keeps the mean arrival at its registers within 2 ps of
+# the BUFx12's, at SS and at FF, with an output slew no worse than the worst
+# leaf slew of the BUFx12 tree, so the skew that the tree built is kept.
+# Leaves of port registers keep their BUFx12.
+# Each size is tried on all leaves at once, with the wires estimated again in
+# full, because the estimate that follows a single swapMaster moved other
+# trees by 5 ps and did not return when the swap was undone. A smaller leaf
+# also loads its parent net less, so the leaves that the final mix puts
+# outside the window are tried again at every size, twice.
+proc add_port_registers {paths side} {
+  foreach path $paths {
+    set cell [get_cells -quiet -of_objects [get_property $path $side]]
+    if {$cell ne ""} {
+      dict set ::port_registers [sta::sta_to_db_inst $cell] 1
+    }
+  }
+}
+
+proc find_port_registers {} {
+  set ::port_registers {}
+  add_port_registers [find_timing_paths -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1] endpoint
+  add_port_registers [find_timing_paths -to [all_outputs] -group_path_count 5000 -endpoint_path_count 1] startpoint
+}
+
+proc leaf_state {inst} {
+  set slow 0.0
+  set fast 0.0
+  set count 0
+  foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      set load [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+      set slow [expr {$slow + [get_property $load arrival_max_rise]}]
+      set fast [expr {$fast + [get_property $load arrival_min_rise]}]
+      incr count
+    }
+  }
+  set slew [get_property [sta::find_pin [$inst getName]/Y] slew_max]
+  return [list [expr {$slow / $count}] [expr {$fast / $count}] $slew]
+}
+
+proc leaf_miss {state first} {
+  return [expr {max(abs([lindex $state 0] - [lindex $first 0]), abs([lindex $state 1] - [lindex $first 1]))}]
+}
+
+# state of each leaf with the given leaves at one size
+proc try_size {leaves size} {
+  foreach inst $leaves {
+    $inst swapMaster $size
+  }
+  estimate_parasitics -placement
+  set states {}
+  foreach inst $leaves {
+    dict set states $inst [leaf_state $inst]
+  }
+  return $states
+}
+
+proc size_leaf_buffers {window} {
+  set block [ord::get_db_block]
+  find_port_registers
+  set kept {}
+  foreach inst [dict keys $::port_registers] {
+    set pin [$inst findITerm CLK]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [[$pin getNet] getFirstOutput] ne "NULL"} {
+      dict set kept [[[[$pin getNet] getFirstOutput] getInst] getName] 1
+    }
+  }
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_leaf_* $name] && [[$inst getMaster] getName] eq $::clock_buffer && ![dict exists $kept $name]} {
+      lappend names $name
+    }
+  }
+  set leaves {}
+  foreach name [lsort $names] {
+    lappend leaves [$block findInst $name]
+  }
+  set original [[ord::get_db] findMaster $::clock_buffer]
+  set sizes {}
+  foreach drive {4f 5 6f 8 10} {
+    lappend sizes [[ord::get_db] findMaster BUFx${drive}_ASAP7_75t_L]
+  }
+
+  set first [try_size $leaves $original]
+  set worst_slew 0.0
+  dict for {inst state} $first {
+    set worst_slew [expr {max($worst_slew, [lindex $state 2])}]
+  }
+  set choice {}
+  foreach size [lreverse $sizes] {
+    dict for {inst state} [try_size $leaves $size] {
+      if {[leaf_miss $state [dict get $first $inst]] <= $window && [lindex $state 2] <= $worst_slew} {
+        dict set choice $inst $size
+      }
+    }
+  }
+  foreach inst $leaves {
+    $inst swapMaster [expr {[dict exists $choice $inst] ? [dict get $choice $inst] : $original}]
+  }
+  estimate_parasitics -placement
+
+  for {set round 1} {$round <= 2} {incr round} {
+    set outside {}
+    foreach inst $leaves {
+      if {[leaf_miss [leaf_state $inst] [dict get $first $inst]] > $window} {
+        lappend outside $inst
+      }
+    }
+    if {![llength $outside]} {
+      break
+    }
+    set best {}
+    foreach size [concat $sizes [list $original]] {
+      dict for {inst state} [try_size $outside $size] {
+        set miss [leaf_miss $state [dict get $first $inst]]
+        if {[lindex $state 2] <= $worst_slew && (![dict exists $best $inst] || $miss < [lindex [dict get $best $inst] 0])} {
+          dict set best $inst [list $miss $size]
+        }
+      }
+    }
+    foreach inst $outside {
+      $inst swapMaster [lindex [dict get $best $inst] 1]
+    }
+    estimate_parasitics -placement
+    puts "cts: leaf sizing round $round, [llength $outside] leaves outside the window tried again"
+  }
+
+  set resized {}
+  set worst 0.0
+  foreach inst $leaves {
+    dict incr resized [[$inst getMaster] getName]
+    set worst [expr {max($worst, [leaf_miss [leaf_state $inst] [dict get $first $inst]])}]
+  }
+  puts "cts: [llength $leaves] leaf buffers sized, [dict size $kept] kept for port registers,\
+    furthest [format %.1f $worst] ps from its first arrival, worst leaf slew [format %.1f $worst_slew] ps: $resized"
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+size_leaf_buffers 2.0
+
 # tree buffers on the strap pairs
 # A BUFx12 of the tree draws three to ten times the current of a register, and
 # the M2 rails carry it to the nearest M5 strap pair, up to 5.4 um away. Three
@@ -209,17 +352,7 @@ proc clock_buffer {name x y} {
 # register on a trunk net sees the trunk's slew once repair buffers the net as
 # a long wire (run r08: 163.8 ps at TT). Each path search frees the paths of
 # the one before, so every list is read at once.
-proc add_port_registers {paths side} {
-  foreach path $paths {
-    set cell [get_cells -quiet -of_objects [get_property $path $side]]
-    if {$cell ne ""} {
-      dict set ::port_registers [sta::sta_to_db_inst $cell] 1
-    }
-  }
-}
-set port_registers {}
-add_port_registers [find_timing_paths -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1] endpoint
-add_port_registers [find_timing_paths -to [all_outputs] -group_path_count 5000 -endpoint_path_count 1] startpoint
+find_port_registers
 set leaf_arrival [mean_arrival $registers arrival_max_rise]
 set points [tap_points 1]
 foreach inst [dict keys $port_registers] {
@@ -387,8 +520,14 @@ report_stage build/cts/before_repair.rpt
 # sign-off must keep (+9.0 ps setup, +3.0 ps hold). Near sign-off's worst
 # endpoints the estimate read setup at SS 10.1 ps higher and hold at FF
 # 5.2 ps higher (medians, probes/stage_gap).
+# The SRAM inputs are repaired against a hold uncertainty of 20 ps, because
+# here their gap was 9.9 ps (median of 122, 16.8 ps at the 95th percentile)
+# against -5.4 and +0.1 ps at register data and scan inputs (run r21).
 repair_timing -setup -setup_margin 19 -repair_tns 100 -verbose
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+set_clock_uncertainty -hold 20 $sram_clock_pins
 repair_timing -hold -hold_margin 8 -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 
 # no optimize_mirroring
 # It takes nets of equal wire length in an order that follows their memory

@@ -50,7 +50,17 @@ repair_timing -setup -setup_margin 16 -repair_tns 100 -verbose
 # their registers it otherwise lengthened the path until setup was spent
 # (run r10: -10.3 ps; on run r20's placement and this flow's tree, +6.3 ps on
 # noc_rx_data[81] without the margin and +20.9 ps worst with it).
+# The SRAM inputs are repaired against a hold uncertainty of 22 ps, 14 ps
+# more than the clock's. On run r21 this estimate read their hold 13.3 ps
+# above sign-off's extraction (median of 109 inputs, 20.4 ps at the 95th
+# percentile), against -4.5 and +0.5 ps at register data and scan inputs,
+# since the macros' clocks come out 7 ps later against the register leaves
+# once extracted (probes/stage_gap). They were 51 of the 70 endpoints within
+# 10 ps of sign-off's worst hold before the ECO.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+set_clock_uncertainty -hold 22 $sram_clock_pins
 repair_timing -hold -hold_margin 10 -setup_margin 16 -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 set_input_delay -min 0 {*}$outside [concat $noc_inputs $other_inputs]
 
 global_route -start_incremental

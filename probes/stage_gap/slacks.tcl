@@ -1,8 +1,9 @@
-# endpoint slacks of one mode on a routed database, either on the placement
-# estimate that the clock-tree stage repairs on, or on sign-off's parasitics
-# (PROBE_SPEF_SLOW and PROBE_SPEF_FAST), for probes/stage_gap/gap.py. The
-# global-route estimate is not offered: on a routed database the global router
-# left over a thousand pins without a route (EST-0026).
+# endpoint slacks of one mode for probes/stage_gap/gap.py, on the placement
+# estimate that the clock-tree stage repairs on, on the global-route estimate
+# (PROBE_GLOBAL, with the route stage's global.odb, whose guides it reads), or
+# on sign-off's parasitics (PROBE_SPEF_SLOW and PROBE_SPEF_FAST). A fresh
+# global route of a routed database is not offered, since it left over a
+# thousand pins without a route (EST-0026).
 source flow/setup.tcl
 set_thread_count 4
 read_db $::env(PROBE_DB)
@@ -12,7 +13,11 @@ if {[info exists ::env(PROBE_SPEF_SLOW)]} {
 } else {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  if {[info exists ::env(PROBE_GLOBAL)]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROBE_SDC)
