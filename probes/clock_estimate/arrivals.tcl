@@ -1,19 +1,6 @@
-# register clock arrivals at FF, midway between early and late, either on
-# the route stage's global-route estimate (PROBE_SPEF unset) or on a
-# sign-off SPEF, as text for probes/clock_estimate/compare.py
-set timing_corners {fast FF}
-source flow/setup.tcl
-read_db $::env(PROBE_DB)
-if {[info exists ::env(PROBE_SPEF)]} {
-  read_spef -corner fast $::env(PROBE_SPEF)
-} else {
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -global_routing
-}
-set ::clock_tree_built 1
-source constraints/flow.sdc
-set_propagated_clock [all_clocks]
+# register clock arrivals at FF, midway between early and late, as text
+# for probes/clock_estimate/compare.py
+source probes/clock_estimate/load.tcl
 
 set out [open $::env(PROBE_OUT) w]
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
