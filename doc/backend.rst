@@ -374,7 +374,13 @@ in this order:
 Setup, hold and the clock swaps for hold alternate for up to four passes. The swaps are listed in
 ``build/eco/swaps.txt`` (instance, old and new cell), and the database, the
 DEF and the GDS are written under ``build/eco/``, also when nothing has
-changed, so that sign-off always reads the ECO database. Swaps cannot fix
+changed, so that sign-off always reads the ECO database. The worst slacks
+that the guards compare are read from a path search over all corners. The
+session's own tracked worst slack (``sta::worst_slack_cmd``) went stale
+after the hold trials of run r21, in which swaps were tried and undone: it
+read setup -1161.8 ps while a path search in the same session read
++26.1 ps at SS, as did sign-off, and the tracker itself read +26.1 ps
+again once ``sta::arrivals_invalid`` had been called. Swaps cannot fix
 everything: a port register whose lateness comes from wire delay gains
 little at FF from faster buffers, and the clock swaps for hold stop at the
 flavours at either end. What remains is reported by sign-off.

@@ -119,6 +119,16 @@ proc ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
 
+# worst slack of all corners in ps, from a path search
+# After the hold trials of run r21, swaps tried and undone, the session's
+# tracked worst setup slack read -1161.8 ps while a path search in the same
+# session, sign-off, and the tracker itself after sta::arrivals_invalid all
+# read +26.1 ps at SS. The guards therefore read the worst slack this way.
+proc worst_slack {side} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+  return [get_property $path slack]
+}
+
 proc corner_slack {side corner} {
   set path [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
   if {![llength $path]} {
@@ -311,8 +321,8 @@ proc clock_drivers {inst} {
 set means [register_means]
 set offsets [port_offsets $means]
 set worst [worst_offset $offsets]
-set setup [ps [sta::worst_slack_cmd max]]
-set hold [ps [sta::worst_slack_cmd min]]
+set setup [worst_slack max]
+set hold [worst_slack min]
 puts [format "eco: worst port register offset %.1f ps, limit %.2f ps" $worst $skew_limit]
 set late {}
 dict for {register corners} $offsets {
@@ -338,8 +348,8 @@ foreach entry [lsort -real -decreasing -index 1 $late] {
     $buffer swapMaster $master
     set trial [port_offsets $means]
     set trial_offset [largest [dict get $trial $register]]
-    set trial_setup [ps [sta::worst_slack_cmd max]]
-    set trial_hold [ps [sta::worst_slack_cmd min]]
+    set trial_setup [worst_slack max]
+    set trial_hold [worst_slack min]
     if {abs($trial_offset) < abs($offset) - 0.2 && [worst_offset $trial] <= $worst + 0.1 && \
         $trial_hold >= min($hold, $hold_margin) - 0.05 && $trial_setup >= min($setup, $setup_margin) - 1.0} {
       $buffer swapMaster $before
@@ -495,8 +505,8 @@ proc repair_hold_clocks {} {
       set before [$buffer getMaster]
       $buffer swapMaster $master
       set trial_slack [endpoint_slack $endpoint min]
-      set trial_setup [ps [sta::worst_slack_cmd max]]
-      set trial_hold [ps [sta::worst_slack_cmd min]]
+      set trial_setup [worst_slack max]
+      set trial_hold [worst_slack min]
       set trial_worst [worst_offset [port_offsets $::means]]
       if {$trial_slack > $slack + 0.1 && $trial_hold >= min($::hold, $::hold_margin) - 0.05 && \
           $trial_setup >= min($::setup, $::setup_margin) && $trial_worst <= max($::worst, $::skew_target) + 0.1} {
@@ -520,11 +530,11 @@ proc repair_hold_clocks {} {
 for {set pass 1} {$pass <= 4} {incr pass} {
   set setup_swaps [repair_setup]
   set hold_swaps [repair_hold]
-  set setup [ps [sta::worst_slack_cmd max]]
-  set hold [ps [sta::worst_slack_cmd min]]
+  set setup [worst_slack max]
+  set hold [worst_slack min]
   set clock_swaps [repair_hold_clocks]
   puts [format "eco: pass %d, %d swaps for setup, %d for hold, %d clock buffers for hold, setup %.1f ps, hold %.1f ps" \
-    $pass $setup_swaps $hold_swaps $clock_swaps [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]]]
+    $pass $setup_swaps $hold_swaps $clock_swaps [worst_slack max] [worst_slack min]]
   if {!$setup_swaps && !$hold_swaps && !$clock_swaps} {
     break
   }
@@ -544,6 +554,7 @@ close $handle
 puts "eco: [llength [split [string trim [read [set handle [open build/eco/swaps.txt]]]] \n]] cells swapped: $count"
 close $handle
 puts [format "eco: worst port register offset %.1f ps" [worst_offset [port_offsets [register_means]]]]
+sta::arrivals_invalid
 report_stage build/eco/after.rpt
 
 # views
