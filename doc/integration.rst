@@ -9,17 +9,20 @@ has one supply pair, VDD and VSS, which it takes from C4 bumps placed
 directly over it on its own M9 straps. The chip places the block, connects
 its signal pins from outside its outline, and routes nothing over it.
 
-The block is signed off. Run r21, one ``make signoff`` from an empty build
-folder at commit 8ffb5c5, ended with SIGNOFF PASS and every own check
+The block is signed off. Run r22, one ``make signoff`` from an empty build
+folder at commit c41e269, ended with SIGNOFF PASS and every own check
 passing, and ``signoff/pending`` is empty. Against release 1.0.1 (runs r18
 and r19) its scan chains are stitched again by clock leaf after the tree,
-its tree buffers stand over the M5 strap pairs, and global routing keeps
-more of M2 free. The views below are built from whichever database the
-last sign-off run read, and the figures in this document name the run that
-made them. The views, static drop, clock arrival, reference register,
-read-back, power and port slack tables are from run r21's ECO database and
-its sign-off run. The outline and pin positions are from run r12, and run
-r21's abstract has the same size and number of signal pins.
+its tree buffers stand over the M5 strap pairs with their leaves sized to
+their loads, and global routing keeps more of M2 free. The views below are
+built from whichever database the last sign-off run read, and the figures
+in this document name the run that made them. The views and the read-back
+table are from run r22's ECO database and its sign-off run. The load,
+static drop, clock arrival, reference register, power and port slack
+tables are still those of run r21 (run r22's views loaded with no error), whose files differ from run r22's only in the leaf
+buffer sizes and the hold repairs; run r22's own figures for them are in
+its run record and the README. The outline and pin positions are from run
+r12, and run r22's abstract has the same size and number of signal pins.
 
 Views
 -----
@@ -29,7 +32,7 @@ signoff``. It takes the ECO database (``build/eco/bitonto_itc``) where one
 exists and the final database otherwise, and ``HANDOFF_STAGE`` selects
 another one. It stops unless the last sign-off run read exactly that
 database and GDS and the three mode SDCs, because the parasitics are that
-run's. On run r21's ECO database it took 19 minutes on 4 threads.
+run's. On run r22's ECO database it took 16 minutes on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +421,7 @@ warning while the SDC is read counts as one). ``make bad-inputs-handoff``
 shows it fail on damaged inputs (see the checks outside sign-off, Failure
 on bad inputs).
 
-.. list-table:: Worst slack in ps, sign-off and hand-off SDC read back (run r21, ECO database)
+.. list-table:: Worst slack in ps, sign-off and hand-off SDC read back (run r22, ECO database)
    :header-rows: 1
 
    * - mode
@@ -429,58 +432,58 @@ on bad inputs).
      - hold, hand-off
    * - ``func``
      - SS
-     - 16.085
-     - 16.085
-     - 18.454
-     - 18.454
+     - 31.860
+     - 31.860
+     - 13.209
+     - 13.209
    * - ``func``
      - TT
-     - 114.526
-     - 114.526
-     - 9.535
-     - 9.535
+     - 120.576
+     - 120.576
+     - 10.369
+     - 10.369
    * - ``func``
      - FF
-     - 157.724
-     - 157.724
-     - 3.150
-     - 3.150
+     - 158.290
+     - 158.290
+     - 3.230
+     - 3.230
    * - ``shift``
      - SS
-     - 2,353.421
-     - 2,353.421
-     - 18.454
-     - 18.454
+     - 2409.004
+     - 2409.004
+     - 13.209
+     - 13.209
    * - ``shift``
      - TT
-     - 3,298.020
-     - 3,298.020
-     - 9.535
-     - 9.535
+     - 3348.421
+     - 3348.421
+     - 10.369
+     - 10.369
    * - ``shift``
      - FF
-     - 3,787.260
-     - 3,787.260
-     - 3.150
-     - 3.150
+     - 3826.662
+     - 3826.662
+     - 3.230
+     - 3.230
    * - ``bist``
      - SS
-     - 16.085
-     - 16.085
-     - 18.454
-     - 18.454
+     - 31.860
+     - 31.860
+     - 13.209
+     - 13.209
    * - ``bist``
      - TT
-     - 114.526
-     - 114.526
-     - 9.535
-     - 9.535
+     - 120.576
+     - 120.576
+     - 10.369
+     - 10.369
    * - ``bist``
      - FF
-     - 157.724
-     - 157.724
-     - 3.189
-     - 3.189
+     - 158.290
+     - 158.290
+     - 3.230
+     - 3.230
 
 Every figure agrees to the last digit that sign-off reports (1 fs). The
 writing session gives the same figures before ``write_sdc``.

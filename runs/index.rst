@@ -244,7 +244,20 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - 0 (drc, lvs and routing pass)
      - 9,171
      - r21_ir_margins.rst
+   * - r22
+     - 9
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty folder at
+       c41e269, leaf buffers sized to their loads and SRAM hold margins by
+       endpoint kind: SIGNOFF PASS, 28 passed; drop VDD 1.24%, VSS 1.29%,
+       power 76.48 mW
+     - +31.9 (sign-off, ECO database)
+     - 0
+     - +3.23 at FF
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 9,120
+     - r22_leaf_sizing.rst
 
 ``signoff.csv`` holds the main figures of the last full sign-off run that
-passed (run r21), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is
+passed (run r22), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is
 generated and is not edited by hand.

@@ -14,12 +14,12 @@ with LANES + 3 SRAM macros. The RTL is SystemVerilog, synthesis is
 OpenROAD-flow-scripts, and the floorplan, pins, power grid, scan and
 placement are the project's own OpenROAD stages.
 
-![routed layout, final database of run r21](runs/r21_routed.png)
+![routed layout, final database of run r22](runs/r22_routed.png)
 
 ## Targets and results
 
 Each figure names the run that made it (runs/) and the commit of its files.
-Release 1.1 is commit 8ffb5c5 (doc/release_1.1.rst). Run r21, one
+Release 1.1 is commit c41e269 (doc/release_1.1.rst). Run r22, one
 `make signoff SIGNOFF_ARGS=--record` from an empty build folder in a fresh
 clone of it, ended SIGNOFF PASS with every own check passing and wrote
 runs/signoff.csv. Every figure below is from that run unless the row says
@@ -27,28 +27,28 @@ otherwise.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | setup WNS +16.1 ps at SS (`noc_rx_data[191]`); hold WNS +3.15 ps at FF, +9.5 ps at TT, +18.5 ps at SS | r21, 8ffb5c5 |
-| clock, shift | 10 ns | setup +2,353.4 ps at SS, hold +3.15 ps at FF | r21, 8ffb5c5 |
-| clock port skew | at most 47.15 ps | 36.7 ps at SS, none of 612 port registers over | r21, 8ffb5c5 |
-| clock slew | 60 ps | 52.8 ps at TT | r21, 8ffb5c5 |
-| placed setup, 5% of the period | at least -47 ps at SS | +77.4 ps in func and bist, TNS 0 (ideal clocks), from the place stage's timing reports on run r21's placed database | r21, 8ffb5c5 |
-| NoC port budget | 613 ps in and out | inputs: setup +16.1 ps at SS (`noc_rx_data[191]`), hold +14.7 ps at FF; outputs: setup +105.0 ps at SS, hold +45.6 ps at FF (`probes/port_slack/ports.tcl` on the hand-off netlist, SPEF and func SDC) | r21, 8ffb5c5 |
-| fault sideband budget | 425 ps out | setup +322.3 ps at SS (`fault_valid`), hold +47.5 ps at FF, same method | r21, 8ffb5c5 |
-| sustained vote rate | one slice every LANES cycles | 9 cycles a slice (LANES 9) | r21 bench |
-| backlog drain | one slice a cycle | 1 cycle a slice | r21 bench |
-| power, drain window at SS | not bounded | 77.9 mW, of which the macros 35.8 mW (stated estimates 31.5 mW); an estimate | r21, 8ffb5c5 |
-| static IR drop | 2.4% per rail at the peak, 3% at 1.25 times | VDD 1.27%, VSS 1.32% (sign-off); own map 1.584% and 1.653% at 1.25 times | r21, 8ffb5c5 |
-| slew | Liberty's 320 ps | worst 288.9 ps at SS, no pin over | r21, 8ffb5c5 |
-| outline | die at most 57,000 um2 | 188.032 x 300.851 um, 56,570 um2 | r21, 8ffb5c5 |
-| DRC, LVS, routing | clean | drc, lvs and routing pass (0 router violations); sign-off's deck ran on 118 of the die's 589 windows | r21, 8ffb5c5 |
-| SLVT share | at most 35% of cells | 16.0% of 62,692 cells | r21, 8ffb5c5 |
-| utilization | 48% at the floorplan | 47.8% (cells and macros over the core) | r21, 8ffb5c5 |
-| cells | about 52,000 | 57,839 at synthesis at LANES 9 (11.2% over) | r21, 8ffb5c5 |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | all pass; lines 99.06%, branches 98.25%, mutants 30 of 30 and 20 of 20; gatesim 16 of 16 on the synthesis and ECO netlists | r21, 8ffb5c5 |
+| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | setup WNS +31.9 ps at SS (`noc_rx_data[179]`); hold WNS +3.23 ps at FF, +10.4 ps at TT, +13.2 ps at SS | r22, c41e269 |
+| clock, shift | 10 ns | setup +2,409.0 ps at SS, hold +3.23 ps at FF | r22, c41e269 |
+| clock port skew | at most 47.15 ps | 39.1 ps at SS, none of 612 port registers over | r22, c41e269 |
+| clock slew | 60 ps | 49.6 ps at TT | r22, c41e269 |
+| placed setup, 5% of the period | at least -47 ps at SS | +77.4 ps in func and bist, TNS 0 (ideal clocks), from the place stage's timing reports on run r21's placed database, which run r22 rebuilt byte for byte | r21, r22 |
+| NoC port budget | 613 ps in and out | inputs: setup +31.9 ps at SS (`noc_rx_data[179]`), hold +10.2 ps at FF; outputs: setup +117.2 ps at SS, hold +41.6 ps at FF (`probes/port_slack/ports.tcl` on the hand-off netlist, SPEF and func SDC) | r22, c41e269 |
+| fault sideband budget | 425 ps out | setup +331.4 ps at SS (`fault_valid`), hold +44.9 ps at FF, same method | r22, c41e269 |
+| sustained vote rate | one slice every LANES cycles | 9 cycles a slice (LANES 9) | r22 bench |
+| backlog drain | one slice a cycle | 1 cycle a slice | r22 bench |
+| power, drain window at SS | not bounded | 76.5 mW, of which the macros 35.8 mW (stated estimates 31.5 mW); an estimate | r22, c41e269 |
+| static IR drop | 2.4% per rail at the peak, 3% at 1.25 times | VDD 1.24%, VSS 1.29% (sign-off); own map 1.547% and 1.617% at 1.25 times | r22, c41e269 |
+| slew | Liberty's 320 ps | worst 280.3 ps at SS, no pin over | r22, c41e269 |
+| outline | die at most 57,000 um2 | 188.032 x 300.851 um, 56,570 um2 | r22, c41e269 |
+| DRC, LVS, routing | clean | drc, lvs and routing pass (0 router violations); sign-off's deck ran on 118 of the die's 589 windows | r22, c41e269 |
+| SLVT share | at most 35% of cells | 16.0% of 62,603 cells | r22, c41e269 |
+| utilization | 48% at the floorplan | 47.8% (cells and macros over the core) | r22, c41e269 |
+| cells | about 52,000 | 57,839 at synthesis at LANES 9 (11.2% over) | r22, c41e269 |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | all pass; lines 99.06%, branches 98.25%, mutants 30 of 30 and 20 of 20; gatesim 16 of 16 on the synthesis and ECO netlists | r22, c41e269 |
 
 ### Power and area
 
-Release 1.0.1 (runs r18 and r19) against release 1.1 (run r21), sign-off's
+Release 1.0.1 (runs r18 and r19) against release 1.1 (run r22), sign-off's
 drain window at SS. Cells by kind are counted by
 `probes/cell_census/census.tcl` and power by kind by
 `probes/cell_census/power_by_kind.py` from sign-off's per-instance table.
@@ -57,21 +57,21 @@ cell power is not known (runs/r21_ir_margins.rst).
 
 | part | release 1.0.1 | release 1.1 |
 | --- | --- | --- |
-| cells (Vt-mix count) | 64,485 | 62,692 |
-| hold buffers | 3,617 (263.7 um2) | 1,809 (131.9 um2, 0.41 mW) |
-| other buffers | 4,849 (508.2 um2) | 4,864 (508.4 um2, 6.89 mW) |
-| logic cells, registers | 45,038, 9,166 | 45,038 (9.35 mW), 9,166 (14.82 mW) |
-| clock tree buffers | 978 | 978, 9.41 mW |
-| dummy loads, SRAM leads, gates | 757, 66, 11 | the same cells, 1.18 mW |
-| cell area | 9,303.2 um2 | 9,171.4 um2 |
-| power | 78.03 mW | 77.87 mW |
-| macros | 35.81 mW | 35.81 mW |
-| cells: internal, switching, leakage | not known | 23.42, 17.47, 1.16 mW |
-| route stage, peak memory | 2 h 4 min and 1 h 52 min, 35.3 GB | 1 h 44 min, 35.1 GB |
-| detailed route, violations after the first pass | about 21,000 | 18,908 |
-| full build on 8 threads | 3 h 37 min and 3 h 28 min | 3 h 27 min, with CI and probes beside it (run r20: 3 h 10 min alone) |
+| cells (Vt-mix count) | 64,485 | 62,603 |
+| hold buffers | 3,617 (263.7 um2) | 1,596 (116.3 um2, 0.36 mW) |
+| other buffers | 4,849 (508.2 um2) | 4,988 (517.8 um2, 6.91 mW) |
+| logic cells, registers | 45,038, 9,166 | 45,038 (9.34 mW), 9,166 (14.85 mW) |
+| clock tree buffers | 978 | 978 (183.2 um2, leaves sized to their loads), 8.00 mW |
+| dummy loads, SRAM leads, gates | 757, 66, 11 | the same cells, 1.19 mW |
+| cell area | 9,303.2 um2 | 9,120.2 um2 |
+| power | 78.03 mW | 76.48 mW |
+| macros | 35.81 mW | 35.83 mW |
+| cells: internal, switching, leakage | not known | 22.14, 17.36, 1.15 mW |
+| route stage, peak memory | 2 h 4 min and 1 h 52 min, 35.3 GB | 1 h 37 min, 35.4 GB |
+| detailed route, violations after the first pass | about 21,000 | 18,196 |
+| full build on 8 threads | 3 h 37 min and 3 h 28 min | 3 h 8 min, with probes beside it |
 
-Run r21 is signed off. Release 1.0.1 (commit 226f63c, tag `v1.0.1` where
+Run r22 is signed off. Release 1.0.1 (commit 226f63c, tag `v1.0.1` where
 tags are kept, doc/release_1.0.1.rst) was built twice with equal figures
 (runs r18 and r19). Release 1.0 (commit 779fa41, doc/release_1.0.rst)
 passed once but did not repeat (run r15). The ECO stage swaps cells between
@@ -80,7 +80,7 @@ The detailed route needs up to 35 GB, so a full build must run alone on
 this machine. The block is flat, so no flat-timing script across levels is
 needed.
 
-**Since release 1.0.1** the files carry these changes (runs r20 and r21):
+**Since release 1.0.1** the files carry these changes (runs r20 to r22):
 
 - the clock-tree stage stitches the scan chains again once the tree exists,
   leaf by leaf, keeping each chain's ports, end flops and length
@@ -92,25 +92,32 @@ needed.
 - the clock-tree stage repairs with margins of 19 ps (setup) and 8 ps
   (hold), the gaps measured between its estimate and sign-off
   (`probes/stage_gap`), which left 1,631 hold buffers there;
+- the clock-tree stage sizes each leaf buffer to its load, keeping its
+  registers' arrival within 2 ps, which cut the tree's power from 9.41 mW
+  to 8.00 mW (run r22);
+- both hold repairs give the SRAM clock pins a hold uncertainty of their
+  own (20 ps and 22 ps) from the gap measured by kind of endpoint, which
+  left 8 ECO swaps in run r22 against 56;
 - global routing keeps half of M2 free, its setup repair takes a 16 ps
   margin from the gap that runs r18 and r19 measured to sign-off, and its
   hold repair keeps that setup margin;
 - the realign assertions wait for the first reset, and the memory-fault
   check has a write-disturb case that catches an inverted BIST data bit.
 
-**Open after run r21**, listed with their figures in runs/r21_ir_margins.rst:
+**Open after run r22**, listed with their figures in runs/r22_leaf_sizing.rst:
 
-- the tree's long leaf-parent nets (up to 185 um, and `net8770` of 149 um
-  behind a repeater) remain, with the gap between estimated and extracted
-  clock arrivals at FF (mean -20.5 ps, from -42.5 to -9.2 ps); the tree
-  changes tried moved port registers up to 54 and 78 ps from the mean,
-  beyond the 47.15 ps limit, and the tree without dummy loads cost 25 ps
-  of setup before global-route repair, so none was taken;
-- the global-route stage's hold margin (10 ps) is not set from a
-  per-endpoint gap, since the probe could not time a routed database on
-  a fresh global route;
-- the ECO's own view read setup -1161.8 ps after its hold swaps in run
-  r21, while sign-off read +16.1 ps; the cause was not found;
+- the tree's long leaf-parent nets (up to 186 um) remain, and with them the
+  gap between estimated and extracted clock arrivals at FF (run r21: mean
+  -20.5 ps, from -42.5 to -9.2 ps). The gap grows on every net from the
+  clock port, since the global-route estimate reads the clock nets' wire
+  capacitance about 1.2 times the extraction's; the long nets add its
+  tail. Splitting the leaf groups of those nets moved a port register
+  65.6 ps from the mean, beyond the 47.15 ps limit, so it was not taken;
+- the ECO reads its worst slack from a path search since commit 910052f,
+  after the release commit: the session's tracked worst slack had gone
+  stale (-1141.3 ps in run r22, -1161.8 ps in run r21). The changed stage
+  wrote run r22's ECO database byte for byte in a scratch folder, but no
+  full build has used it yet;
 - the detailed router's memory (35 GB) did not change, and its cause in
   the grid's lower layers was not studied.
 
@@ -128,7 +135,7 @@ the protocol models.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: model tests and generated cases, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, the floorplan check, the bump-map check, the scan flush, the four-state reset run of the RTL and of the placed netlist, the Vt mix, every own check on a damaged input, and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS, sign-off's extraction and timing of the final database (`--only parasitics,slack`), the ECO stage (threshold-voltage swaps) on those parasitics, `signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc` on the ECO database, then the own checks on the ECO netlist and the IR map, and one `VERDICT:` line (about 3 h 10 min from an empty build folder in run r20, 3 h 27 min in run r21 with other work beside it, outside CI) |
+| `make signoff` | the whole flow to GDS, sign-off's extraction and timing of the final database (`--only parasitics,slack`), the ECO stage (threshold-voltage swaps) on those parasitics, `signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc` on the ECO database, then the own checks on the ECO netlist and the IR map, and one `VERDICT:` line (about 3 h 10 min from an empty build folder in run r20, 3 h 8 min in run r22, outside CI) |
 | `make eco` | the scripted ECO on the routed database, which swaps cells between threshold-voltage flavours and routes nothing |
 | `make handoff` | the hand-off views of the database that the last sign-off run read: GDS, abstract LEF, Liberty models of the func mode at SS, FF and TT, netlists, SPEF and an SDC for each mode and corner, each loaded once in OpenROAD or sta, with the SDCs read back against sign-off's slack (run it after `make signoff`) |
 | `make bad-inputs-handoff` | the read-back check of the hand-off SDCs on damaged inputs (after `make handoff`, outside CI) |
