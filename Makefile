@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place picture picture-final ir-map cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist bad-inputs bad-inputs-handoff ci ci-function handoff clean FORCE
+.PHONY: report-mask-sources report-mask-eco report-mask-own-checks ci-report-mask scan-flush reset-x mbist-faults vt-mix all synth floorplan place picture picture-final ir-map cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist bad-inputs bad-inputs-handoff ci ci-function handoff clean FORCE
 all: place
 
 # content stamps
@@ -155,18 +155,34 @@ build/eco/bitonto_itc.odb: build/stamps/eco.sum
 	time THREADS=$(THREADS) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null
 	grep -h '^eco:' $(@D)/eco.log
 
-# full sign-off of the ECO database, then the own checks on its netlist
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# full sign-off of the base's ECO database and of the report-mask ECO, each
+# followed by the own checks on its netlist, with one verdict line for each
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: build/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
+signoff: build/eco/bitonto_itc.odb $(RM)/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
 	status=0; own=pass; \
 	signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc -j $(THREADS) $(SIGNOFF_ARGS) | tee build/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks reset-x-netlist DESIGN_DB=build/eco/bitonto_itc.odb || own=fail; \
 	$(MAKE) --no-print-directory check ir-map || own=fail; \
+	rm_status=0; rm_own=pass; \
+	signoff run signoff/bitonto_itc_report_mask.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee build/signoff_report_mask.log || rm_status=1; \
+	$(MAKE) --no-print-directory report-mask-own-checks || rm_own=fail; \
 	verdict=$$(grep -E '^SIGNOFF ' build/signoff.log | tail -n 1); \
-	echo "VERDICT: $${verdict:-signoff printed no verdict}; own checks: $$own"; \
-	[[ $$status -eq 0 && $$own == pass && $$verdict == "SIGNOFF PASS "* ]]
+	rm_verdict=$$(grep -E '^SIGNOFF ' build/signoff_report_mask.log | tail -n 1); \
+	echo "VERDICT bitonto_itc: $${verdict:-signoff printed no verdict}; own checks: $$own"; \
+	echo "VERDICT bitonto_itc_report_mask: $${rm_verdict:-signoff printed no verdict}; own checks: $$rm_own"; \
+	[[ $$status -eq 0 && $$own == pass && $$verdict == "SIGNOFF PASS "* ]] && \
+	[[ $$rm_status -eq 0 && $$rm_own == pass && $$rm_verdict == "SIGNOFF PASS "* ]]
+
+# own checks on the ECO netlist and the patched RTL, and its IR map
+report-mask-own-checks: $(RM)/eco/bitonto_itc.odb
+	WORK=$(CURDIR)/$(RM)/scan_flush tests/scan_flush/run.sh $(RM)/eco/bitonto_itc.odb
+	WORK=$(CURDIR)/$(RM)/reset_x RTL=$(CURDIR)/$(RM)/src/rtl tests/reset_x/run.sh
+	WORK=$(CURDIR)/$(RM)/reset_x_netlist RTL=$(CURDIR)/$(RM)/src/rtl tests/reset_x/run.sh $(RM)/eco/bitonto_itc.odb
+	WORK=$(CURDIR)/$(RM)/mbist_faults RTL=$(CURDIR)/$(RM)/src/rtl tests/mbist_faults/run.sh
+	python3 tests/vt_mix.py $(RM)/eco/bitonto_itc.odb
+	python3 tests/ir_map.py build/signoff/bitonto_itc_report_mask/ir 0.63 build/signoff/ir_map_report_mask.png
 
 # IR drop map at 1.25 times the load, from the voltage files of the last sign-off run,
 # whose power runs at the SS corner's 0.63 V
@@ -208,30 +224,45 @@ bumps-check: build/floorplan/floorplan.odb
 # own checks: scan flush, four-state reset, threshold-voltage mix
 DESIGN_DB ?= build/place/placed.odb
 
-own-checks: $(DESIGN_DB)
+own-checks: scan-flush reset-x mbist-faults vt-mix
+
+scan-flush: $(DESIGN_DB)
 	tests/scan_flush/run.sh $(DESIGN_DB)
+
+reset-x:
 	tests/reset_x/run.sh
+
+mbist-faults:
 	tests/mbist_faults/run.sh
+
+vt-mix: $(DESIGN_DB)
 	python3 tests/vt_mix.py $(DESIGN_DB)
 
 # the four-state reset run on a netlist, which make signoff runs on the final one
 reset-x-netlist: $(DESIGN_DB)
-	tests/reset_x/run.sh $(DESIGN_DB)
+	WORK=$(CURDIR)/build/reset_x_netlist tests/reset_x/run.sh $(DESIGN_DB)
 
 # own checks on damaged inputs
 bad-inputs: build/place/placed.odb
 	tests/bad_inputs/run.sh
 
-# The function checks run beside placement once the floorplan has written
-# the bump files that sign-off's configuration reads. Everything after them
-# runs one at a time, since the early run writes sign-off's folder too.
+# The function checks, the RTL's own checks and the report-mask ECO's
+# function checks run beside placement once the floorplan has written the
+# bump files that sign-off's configuration reads. The placed design's checks
+# then run side by side, since each has a folder of its own.
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function build/place/placed.odb
-	$(MAKE) --no-print-directory check bumps-check own-checks reset-x-netlist bad-inputs early
+	$(MAKE) --no-print-directory -j 4 ci-function ci-report-mask reset-x mbist-faults build/place/placed.odb
+	$(MAKE) --no-print-directory -j 5 check bumps-check scan-flush vt-mix reset-x-netlist bad-inputs early
 
 ci-function: build/floorplan/floorplan.odb
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory function
+
+# the patches applied to copies, the patched model's tests, and the ECO
+# configuration's lock, design and bench checks on the patched RTL
+ci-report-mask: build/floorplan/floorplan.odb $(RM)/src/design.json
+	cd $(RM)/src && python3 -m pytest -q tests/model
+	signoff run signoff/bitonto_itc_report_mask.toml --only lock,design,bench -j 4
 
 # hand-off views of the signed-off database
 # Run after make signoff, whose parasitics the views carry. The database is the
@@ -283,6 +314,62 @@ $(HANDOFF)/load.log: build/stamps/handoff.sum
 # the read-back check of the hand-off SDCs on damaged inputs
 bad-inputs-handoff: $(HANDOFF)/load.log
 	tests/bad_inputs/handoff_sdc.sh
+
+# release 1.2: REPORT_MASK as a functional ECO on the base's final database
+RM := build/report_mask
+RM_PATCHES := $(wildcard eco/report_mask/*.patch)
+INPUTS_rm_sources := eco/report_mask/sources.sh $(RM_PATCHES) design.json $(RTL) $(wildcard tests/model/*.py) \
+  $(wildcard tb/*.sv) $(wildcard model/*.py)
+
+report-mask-sources: $(RM)/src/design.json
+
+$(RM)/src/design.json: build/stamps/rm_sources.sum
+	eco/report_mask/sources.sh $(RM)/src
+
+# the patched RTL, synthesised with the base's settings
+INPUTS_rm_synth := $(RM)/src/design.json $(INPUTS_synth)
+RM_ORFS_WORK := $(CURDIR)/$(RM)/synth/orfs
+RM_ORFS_RESULTS := $(RM_ORFS_WORK)/results/asap7/bitonto_itc/base
+
+build/stamps/rm_synth.sum: $(RM)/src/design.json
+
+$(RM)/synth/bitonto_itc.v: build/stamps/rm_synth.sum
+	rm -rf $(RM_ORFS_WORK)
+	mkdir -p $(RM_ORFS_WORK)
+	time $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(RM_ORFS_WORK) NUM_CORES=$(THREADS) \
+	  VERILOG_FILES="$$(LC_ALL=C ls $(CURDIR)/$(RM)/src/rtl/*.sv)" \
+	  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*' \
+	  $(RM_ORFS_RESULTS)/1_2_yosys.v 2>&1 | tail -n 40
+	cp $(RM_ORFS_WORK)/reports/asap7/bitonto_itc/base/synth_stat.txt $(RM)/synth/synth_stat.txt
+	cp $(RM_ORFS_RESULTS)/1_2_yosys.v $@
+
+# the base's final netlist, and the logic difference to the patched synthesis
+INPUTS_rm_diff := build/eco/bitonto_itc.odb $(RM)/synth/bitonto_itc.v eco/report_mask/diff.py
+
+build/stamps/rm_diff.sum: build/eco/bitonto_itc.odb $(RM)/synth/bitonto_itc.v
+
+$(RM)/diff.json: build/stamps/rm_diff.sum
+	mkdir -p $(@D)
+	printf 'read_db build/eco/bitonto_itc.odb\nwrite_verilog $(RM)/base.v\n' > $(RM)/base_netlist.tcl
+	$(OPENROAD) -log $(RM)/base_netlist.log $(RM)/base_netlist.tcl > /dev/null
+	time python3 eco/report_mask/diff.py --base $(RM)/base.v --patched $(RM)/synth/bitonto_itc.v \
+	  --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --module sequencer --out $@.new --report $(RM)/diff.txt
+	mv $@.new $@
+
+# the functional ECO on the base's final database
+INPUTS_rm_eco := build/eco/bitonto_itc.odb $(RM)/diff.json eco/report_mask/eco.tcl \
+  constraints/flow.sdc flow/setup.tcl flow/stream.tcl
+
+report-mask-eco: $(RM)/eco/bitonto_itc.odb
+
+build/stamps/rm_eco.sum: build/eco/bitonto_itc.odb $(RM)/diff.json
+
+$(RM)/eco/bitonto_itc.odb: build/stamps/rm_eco.sum
+	mkdir -p $(@D)
+	rm -f $@
+	time THREADS=$(THREADS) $(OPENROAD) -log $(@D)/eco.log eco/report_mask/eco.tcl > /dev/null
+	grep -h '^eco:' $(@D)/eco.log
 
 clean:
 	rm -rf build/*

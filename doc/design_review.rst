@@ -9,7 +9,10 @@ failing case. A second reading of the plan added DR11 to DR13, and the
 setup reports of the layout runs added DR14. The change that DR14 makes to
 the plan was reviewed in the same way, by working cases through the changed
 RTL in simulation and against a routed database of the earlier RTL, which
-added DR15 to DR17, and run r16 added DR18. The status
+added DR15 to DR17, and run r16 added DR18. The plan of release 1.2
+(REPORT_MASK added by a functional ECO on the routed database) was reviewed
+in the same way against the requirements, the plan and the released
+specification, which added E1 to E3. The status
 column says whether the covering test or run exists and passes on the design
 as it stands (bench runs in ``signoff run --only lock,design,bench``), or is
 planned and not yet run. A run's entry says what it measured.
@@ -267,3 +270,46 @@ planned and not yet run. A run's entry says what it measured.
        same figures; run r20 (11ab63d, chains stitched by clock leaf after
        the tree) read hold +3.7 ps at FF after 37 hold swaps and no clock
        swap
+   * - E1
+     - LANES 9, lane 3's core is dead and masked. It never delivers slice
+       0, the other lanes fill the 64-slice window, and the watchdog
+       expires after 65,536 cycles. Were kind 2 masked too, the test
+       would end with STATUS.aborted alone (no report, lane_fail,
+       silent_timeout or done), and no pattern of the healthy cores would
+       be compared. A masked core with a wrong index would end the same
+       way through kind 3.
+     - high
+     - The mask suppresses kind 0 reports only. A masked lane that times
+       out or breaks the slice order is still reported with kind 2 or 3
+       and sets lane_fail (interface, Report mask).
+     - patched bench: a masked lane that times out and one with a
+       protocol error are reported, a masked lane over THRESHOLD is not
+       while unmasked lanes are
+     - planned
+   * - E2
+     - The released bench sweeps every register address from 0x32F down
+       to 0x300 in its config and reset runs and expects 0 at the
+       unmapped 0x30F. With REPORT_MASK reset to all ones the reply is
+       0x1FF, so the bench and both gate-level runs fail on the patched
+       RTL.
+     - medium
+     - The bench patch extends the bench's register model with
+       REPORT_MASK (all ones after reset, unchanged by a write during a
+       test). It is written from the specification, by another author
+       than the RTL patch.
+     - patched bench config and reset runs, and gatesim on the ECO
+       netlist
+     - planned
+   * - E3
+     - Release 1.1 is commit c41e269, and the threshold-voltage ECO was
+       changed after it (its guards read the worst slack from a path
+       search). A clean build of the release 1.2 commit builds the ECO's
+       start database with a stage that has never been through a full
+       build.
+     - medium
+     - The base is release 1.1's flow with that fix. Its sign-off in the
+       release 1.2 build is the fix's first full build, compared with
+       release 1.1 (8 swaps, setup +31.9 ps at SS, hold +3.23 ps at FF).
+     - the base's verdict in the release 1.2 ``make signoff``, with the
+       comparison in its run record
+     - planned

@@ -294,6 +294,11 @@ signature is written whole with one packet.
      - 16
      - 0
      - responses dropped for their slice number, saturating, a write clears
+   * - 0x30F
+     - REPORT_MASK
+     - LANES
+     - all ones
+     - bit j at 0 masks the threshold reports of lane j (release 1.2)
    * - 0x310+j
      - LANE_CORE j
      - 6
@@ -309,7 +314,7 @@ MBIST_RESULT bit j (j below LANES) is lane buffer j, bit LANES is seed bank 0,
 bit LANES+1 seed bank 1 and bit LANES+2 the signature memory.
 
 The test registers are GROUP, LENGTH, PATTERNS, SEED_BASE, SIGNATURE_BASE,
-THRESHOLD, WATCHDOG, HARD_LIMIT and LANE_CORE. They and the seeds and
+THRESHOLD, WATCHDOG, HARD_LIMIT, REPORT_MASK (from release 1.2) and LANE_CORE. They and the seeds and
 signatures can be written only while no test runs. A write to any of them
 during a test is dropped and sets STATUS.write_rejected. The LANE_CORE values
 must differ. Where two lanes hold the same core number, that core's responses
@@ -555,6 +560,60 @@ fault_pattern is the pattern number modulo 256, and 255 for a slice of window
 0. A signature mismatch is reported once for each pattern that mismatches.
 Lane reports set STATUS.lane_fail, and a signature report
 STATUS.signature_fail.
+
+Report mask
+~~~~~~~~~~~
+
+REPORT_MASK is added in release 1.2. Before it, 0x30F is unmapped and reads
+0. A group can hold a core that is already known to give wrong responses, and
+its threshold reports would otherwise repeat in every test. Clearing its
+lane's bit in REPORT_MASK stops them and leaves every other check of that lane
+in place.
+
+REPORT_MASK is written from payload bits LANES-1:0, and the other bits are
+ignored. A read returns it in bits LANES-1:0 of the reply and 0 above. It is a
+test register, so a write during a test is dropped, leaves it unchanged and
+sets STATUS.write_rejected, and the mask stays constant while a test runs.
+Reset returns it to all ones. A BIST run and the start, end or abort of a test
+leave it unchanged.
+
+A lane whose bit is 0 (a masked lane) is treated as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - event
+     - outcome
+   * - DISAGREE j passes THRESHOLD
+     - no kind 0 report and no STATUS.lane_fail for it. The lane still votes,
+       DISAGREE j still counts and saturates, and unmasked lanes that pass the
+       threshold in the same test are reported as before.
+   * - the lane times out
+     - reported with kind 2 and sets STATUS.lane_fail, as an unmasked lane.
+       STATUS.silent_timeout counts every lane, masked or not.
+   * - the lane breaks the slice order
+     - reported with kind 3 and sets STATUS.lane_fail, and PROTOCOL_COUNT
+       counts the response, as for an unmasked lane.
+   * - a signature mismatches
+     - reported with kind 1 and sets STATUS.signature_fail, unchanged.
+   * - end of the test
+     - a masked threshold report never waits, so the test ends with
+       STATUS.done after its last slice is voted and compared, as if the lane
+       had stayed under the threshold.
+   * - abort, watchdog or hard limit
+     - unchanged. Realignment, the watchdog and the hard limit treat every
+       lane alike.
+   * - reset in mid-test
+     - the test ends without a report and REPORT_MASK returns to all ones.
+   * - memory BIST run
+     - REPORT_MASK is kept.
+   * - every lane masked
+     - no kind 0 report is sent. Kind 1, 2 and 3 reports and the end of the
+       test are unchanged.
+
+Kind 2 and 3 reports stay unmasked because a test cannot complete without
+the lane's responses, and the report is the only record of why it ended.
 
 Memory BIST
 -----------
