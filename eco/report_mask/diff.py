@@ -667,15 +667,17 @@ def main():
             return False
         return not re.search(r"(^|/)_\d+_$", driver[0])
 
-    # nets with a pin in the changed module come first, since the new cells
-    # are placed among that module's cells
+    # Only a net of the same name or one with a pin in the changed module is
+    # reused. Equal signatures once matched an internal net of another unit
+    # that differs from the wanted function on inputs that random vectors
+    # never reached, and the formal check then failed on five registers.
     local_nets = {n for inst, _, pins in base_cells if inst.startswith(prefix) for n in pins.values()}
 
     def available(net):
-        candidates = by_signature.get(patched_signature[net])
+        candidates = [n for n in by_signature.get(patched_signature[net], []) if n == net or n in local_nets]
         if not candidates:
             return None
-        return min(candidates, key=lambda n: (n != net, n not in local_nets, repair(n), base.loads[n], n))
+        return min(candidates, key=lambda n: (n != net, repair(n), base.loads[n], n))
 
     # cone walk
     base_nets = {bit for bit, _ in base_ports} | {n for _, _, pins in base_cells for n in pins.values()}

@@ -118,8 +118,7 @@ foreach item [dict get $diff reconnect] {
         incr loads
       }
     }
-    set driver_master [[$driver getInst] getMaster]
-    if {$driver eq "NULL" || $loads != 1 || ![regexp {^(BUF|HB)} [$driver_master getName]]
+    if {$driver eq "NULL" || $loads != 1 || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]
         || [dict exists $changed_nets [$net getName]]} {
       break
     }
@@ -194,18 +193,36 @@ for {set round 0} {$round < 4} {incr round} {
 # cell is locked, so the legalizer can only use those sites.
 set margin [expr {4 * [$block getDbUnitsPerMicron]}]
 set filler_pattern {^FILLER}
+set buckets {}
+foreach {target point} $moving {
+  lassign $point tx ty
+  dict lappend buckets [list [expr {int($tx / $margin)}] [expr {int($ty / $margin)}]] $point
+}
 set cleared {}
 foreach inst [$block getInsts] {
   if {![regexp $filler_pattern [[$inst getMaster] getName]]} {
     continue
   }
   lassign [center $inst] x y
-  foreach {target point} $moving {
-    lassign $point tx ty
-    if {abs($x - $tx) < $margin && abs($y - $ty) < $margin} {
-      lappend cleared [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-      break
+  set bx [expr {int($x / $margin)}]
+  set by [expr {int($y / $margin)}]
+  set near 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+      if {![dict exists $buckets $key]} {
+        continue
+      }
+      foreach point [dict get $buckets $key] {
+        lassign $point tx ty
+        if {abs($x - $tx) < $margin && abs($y - $ty) < $margin} {
+          set near 1
+        }
+      }
     }
+  }
+  if {$near} {
+    lappend cleared [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
   }
 }
 foreach entry $cleared {
@@ -273,12 +290,19 @@ foreach entry $cleared {
     }
   }
 }
-note "[llength $taken] fillers removed under new cells, $gap_fillers single-site fillers added beside them: [lsort $taken]"
+set fh [open $out/fillers_removed.txt w]
+puts $fh [join [lsort $taken] \n]
+close $fh
+note "[llength $taken] fillers removed under new cells (fillers_removed.txt), $gap_fillers single-site fillers added beside them"
 check_placement -verbose
 
-# clock
-# Each new flop goes on the nearest leaf of the branch that clocks the
-# register it shares a clock with in synthesis, at most three to a leaf.
+# clock and scan
+# Each new flop goes on a leaf of the branch that clocks the register it
+# shares a clock with in synthesis, and into the chain of that leaf's flops,
+# just ahead of one of them, so both of its scan links join flops of one leaf.
+# The nearest leaf is taken, with at most three new flops to a leaf and to a
+# chain. Chains are traced from scan_in through buffers, hold cells and
+# lockup latches.
 proc is_clock_buffer {inst} {
   return [regexp {^(BUF|CLKBUF|HB)} [[$inst getMaster] getName]]
 }
@@ -318,33 +342,6 @@ proc branch_leaves {register} {
   return [list $gate $leaves]
 }
 
-set leaf_use {}
-foreach entry $new_registers {
-  lassign $entry inst like
-  lassign [branch_leaves $like] gate leaves
-  lassign [center $inst] x y
-  set ranked {}
-  foreach leaf $leaves {
-    if {[dict exists $leaf_use $leaf] && [dict get $leaf_use $leaf] >= 3} {
-      continue
-    }
-    lassign [center [[$leaf getFirstOutput] getInst]] lx ly
-    lappend ranked [list [expr {abs($lx - $x) + abs($ly - $y)}] [$leaf getName] $leaf]
-  }
-  if {![llength $ranked]} {
-    error "eco: no free leaf under [$gate getName] for [$inst getName]"
-  }
-  set leaf [lindex [lsort -integer -index 0 [lsort -index 1 $ranked]] 0 2]
-  dict incr leaf_use $leaf
-  [$inst findITerm CLK] connect $leaf
-  dict set changed_nets [$leaf getName] 1
-  note "[$inst getName] on leaf [$leaf getName] under [$gate getName]"
-}
-
-# scan chains
-# Chains are traced from scan_in through buffers, hold cells and lockup
-# latches. Each new flop goes into a chain just ahead of a flop on its own
-# leaf, so both of its links are as skewed as the one that they replace.
 proc next_scan_pin {net} {
   set queue [list $net]
   set found {}
@@ -402,38 +399,52 @@ while {1} {
 }
 note "chains before: [dict values $chain_length]"
 
-set used_chains {}
+set leaf_use {}
+set chain_use {}
+set taken_next {}
 foreach entry $new_registers {
-  set inst [lindex $entry 0]
-  set leaf [[$inst findITerm CLK] getNet]
+  lassign $entry inst like
+  lassign [branch_leaves $like] gate leaves
   lassign [center $inst] x y
   set ranked {}
-  foreach iterm [$leaf getITerms] {
-    set flop [$iterm getInst]
-    if {![dict exists $chain_of $flop] || [dict exists $head_of $flop] || [lsearch -exact $new_insts $flop] >= 0} {
+  foreach leaf $leaves {
+    if {[dict exists $leaf_use $leaf] && [dict get $leaf_use $leaf] >= 3} {
       continue
     }
-    set chain [dict get $chain_of $flop]
-    lassign [center $flop] fx fy
-    lappend ranked [list [expr {[dict exists $used_chains $chain]}] [expr {abs($fx - $x) + abs($fy - $y)}] [$flop getName] $flop]
+    foreach iterm [$leaf getITerms] {
+      set flop [$iterm getInst]
+      if {![dict exists $chain_of $flop] || [dict exists $head_of $flop] || [dict exists $taken_next $flop]} {
+        continue
+      }
+      set chain [dict get $chain_of $flop]
+      if {[dict exists $chain_use $chain] && [dict get $chain_use $chain] >= 3} {
+        continue
+      }
+      lassign [center $flop] fx fy
+      lappend ranked [list [expr {abs($fx - $x) + abs($fy - $y)}] [$flop getName] $flop $leaf]
+    }
   }
   if {![llength $ranked]} {
-    error "eco: no chain flop on the leaf of [$inst getName]"
+    error "eco: no leaf and chain under [$gate getName] for [$inst getName]"
   }
-  set next [lindex [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $ranked]]] 0 3]
+  lassign [lindex [lsort -integer -index 0 [lsort -index 1 $ranked]] 0] distance name next leaf
   set chain [dict get $chain_of $next]
-  dict set used_chains $chain 1
+  dict incr leaf_use $leaf
+  dict incr chain_use $chain
   dict incr chain_length $chain
+  dict set taken_next $next 1
+
+  [$inst findITerm CLK] connect $leaf
   set scan_in [[$next findITerm SI] getNet]
   set scan_enable [[$next findITerm SE] getNet]
   [$next findITerm SI] disconnect
   [$inst findITerm SI] connect $scan_in
   [$inst findITerm SE] connect $scan_enable
   [$next findITerm SI] connect [[$inst findITerm QN] getNet]
-  foreach net [list $scan_in $scan_enable] {
+  foreach net [list $leaf $scan_in $scan_enable] {
     dict set changed_nets [$net getName] 1
   }
-  note "[$inst getName] in chain $chain ahead of [$next getName]"
+  note "[$inst getName] on leaf [$leaf getName], in chain $chain ahead of [$next getName]"
 }
 note "chains after: [dict values $chain_length]"
 
@@ -464,6 +475,8 @@ source constraints/flow.sdc
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $out/global.rpt
 report_worst_slack -min -digits 1 >> $out/global.rpt
+report_checks -path_delay max -group_path_count 5 -format end >> $out/global.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $out/global.rpt
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
