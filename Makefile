@@ -160,14 +160,15 @@ build/eco/bitonto_itc.odb: build/stamps/eco.sum
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: build/eco/bitonto_itc.odb $(RM)/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
+signoff: build/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
 	status=0; own=pass; \
 	signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc -j $(THREADS) $(SIGNOFF_ARGS) | tee build/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks reset-x-netlist DESIGN_DB=build/eco/bitonto_itc.odb || own=fail; \
 	$(MAKE) --no-print-directory check ir-map || own=fail; \
-	rm_status=0; rm_own=pass; \
-	signoff run signoff/bitonto_itc_report_mask.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee build/signoff_report_mask.log || rm_status=1; \
-	$(MAKE) --no-print-directory report-mask-own-checks || rm_own=fail; \
+	rm_status=0; rm_own=pass; : > build/signoff_report_mask.log; \
+	$(MAKE) --no-print-directory report-mask-eco || rm_status=1; \
+	[[ $$rm_status -eq 0 ]] && signoff run signoff/bitonto_itc_report_mask.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee build/signoff_report_mask.log || rm_status=1; \
+	[[ $$rm_status -eq 0 ]] && $(MAKE) --no-print-directory report-mask-own-checks || rm_own=fail; \
 	verdict=$$(grep -E '^SIGNOFF ' build/signoff.log | tail -n 1); \
 	rm_verdict=$$(grep -E '^SIGNOFF ' build/signoff_report_mask.log | tail -n 1); \
 	echo "VERDICT bitonto_itc: $${verdict:-signoff printed no verdict}; own checks: $$own"; \

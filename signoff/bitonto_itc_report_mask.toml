@@ -69,3 +69,26 @@ reason = "the group field (bits 16:13) and the last bit (bit 0) of the header be
 start = "build/eco/bitonto_itc.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "netlist, logic and clock_tree change by the function added (REPORT_MASK flops on configuration clock leaves, their gates, the changed report-flag inputs); base_layers change by the new cells and the incremental routing of the nets they touch"
+
+# bounds from the logic difference of the patched synthesis: 410 gates and
+# 9 registers added, 831 nets whose pins the ECO changes, and no base cell
+# removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 419
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 831
