@@ -490,6 +490,22 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global"} {
   exit
 }
 
+# The router reads guides only for the nets that it routes. With the base's
+# guides of every net kept, its guide set-up on this database grew past
+# 37 GB and was stopped by the kernel, while with these alone it stays near
+# 6 GB, and the other nets keep their wires as they are.
+set dropped_guides 0
+foreach net [$block getNets] {
+  if {[dict exists $changed_nets [$net getName]]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+    incr dropped_guides
+  }
+}
+note "guides of $dropped_guides segments of unchanged nets dropped"
+
 detailed_route -output_drc $out/drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [detailed_route_num_drvs]
 note "$violations violations left after detailed routing"
