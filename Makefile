@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: report-mask-sources report-mask-eco report-mask-own-checks ci-report-mask scan-flush reset-x mbist-faults vt-mix all synth floorplan place picture picture-final ir-map cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist bad-inputs bad-inputs-handoff ci ci-function handoff clean FORCE
+.PHONY: signoff-base signoff-report-mask report-mask-sources report-mask-eco report-mask-own-checks ci-report-mask scan-flush reset-x mbist-faults vt-mix all synth floorplan place picture picture-final ir-map cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist bad-inputs bad-inputs-handoff ci ci-function handoff clean FORCE
 all: place
 
 # content stamps
@@ -160,21 +160,33 @@ build/eco/bitonto_itc.odb: build/stamps/eco.sum
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: build/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-report-mask || status=1; \
+	exit $$status
+
+signoff-base: build/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
 	status=0; own=pass; \
 	signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc -j $(THREADS) $(SIGNOFF_ARGS) | tee build/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks reset-x-netlist DESIGN_DB=build/eco/bitonto_itc.odb || own=fail; \
 	$(MAKE) --no-print-directory check ir-map || own=fail; \
-	rm_status=0; rm_own=pass; : > build/signoff_report_mask.log; \
-	$(MAKE) --no-print-directory report-mask-eco || rm_status=1; \
-	[[ $$rm_status -eq 0 ]] && signoff run signoff/bitonto_itc_report_mask.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee build/signoff_report_mask.log || rm_status=1; \
-	[[ $$rm_status -eq 0 ]] && $(MAKE) --no-print-directory report-mask-own-checks || rm_own=fail; \
-	verdict=$$(grep -E '^SIGNOFF ' build/signoff.log | tail -n 1); \
-	rm_verdict=$$(grep -E '^SIGNOFF ' build/signoff_report_mask.log | tail -n 1); \
+	verdict=$$(grep -E '^SIGNOFF ' build/signoff.log | tail -n 1 || true); \
 	echo "VERDICT bitonto_itc: $${verdict:-signoff printed no verdict}; own checks: $$own"; \
-	echo "VERDICT bitonto_itc_report_mask: $${rm_verdict:-signoff printed no verdict}; own checks: $$rm_own"; \
-	[[ $$status -eq 0 && $$own == pass && $$verdict == "SIGNOFF PASS "* ]] && \
-	[[ $$rm_status -eq 0 && $$rm_own == pass && $$rm_verdict == "SIGNOFF PASS "* ]]
+	[[ $$status -eq 0 && $$own == pass && $$verdict == "SIGNOFF PASS "* ]]
+
+signoff-report-mask: build/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
+	status=0; own=pass; : > build/signoff_report_mask.log; \
+	$(MAKE) --no-print-directory report-mask-eco || status=1; \
+	if [[ $$status -eq 0 ]]; then \
+	  signoff run signoff/bitonto_itc_report_mask.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee build/signoff_report_mask.log || status=1; \
+	  $(MAKE) --no-print-directory report-mask-own-checks || own=fail; \
+	else \
+	  own=fail; \
+	fi; \
+	verdict=$$(grep -E '^SIGNOFF ' build/signoff_report_mask.log | tail -n 1 || true); \
+	echo "VERDICT bitonto_itc_report_mask: $${verdict:-signoff printed no verdict}; own checks: $$own"; \
+	[[ $$status -eq 0 && $$own == pass && $$verdict == "SIGNOFF PASS "* ]]
 
 # own checks on the ECO netlist and the patched RTL, and its IR map
 report-mask-own-checks: $(RM)/eco/bitonto_itc.odb
@@ -268,12 +280,14 @@ ci-report-mask: build/floorplan/floorplan.odb $(RM)/src/design.json
 # hand-off views of the signed-off database
 # Run after make signoff, whose parasitics the views carry. The database is the
 # ECO one where it exists, and the sign-off run must have read exactly it.
-HANDOFF_STAGE ?= $(if $(wildcard build/eco/bitonto_itc.odb),eco,final)/bitonto_itc
+# From release 1.2 that is the report-mask ECO's database where it exists.
+HANDOFF_STAGE ?= $(if $(wildcard $(RM)/eco/bitonto_itc.odb),report_mask/eco,$(if $(wildcard build/eco/bitonto_itc.odb),eco,final))/bitonto_itc
+HANDOFF_SIGNOFF ?= build/signoff/$(if $(findstring report_mask,$(HANDOFF_STAGE)),bitonto_itc_report_mask,bitonto_itc)
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_SDCS := $(foreach mode,func shift bist,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF := build/handoff
-INPUTS_handoff := build/$(HANDOFF_STAGE).odb build/$(HANDOFF_STAGE).gds build/signoff/bitonto_itc/report.json \
-  $(wildcard build/signoff/bitonto_itc/parasitics/*.spef) $(wildcard build/signoff/bitonto_itc/timing/*/*/sta.tsv) \
+INPUTS_handoff := build/$(HANDOFF_STAGE).odb build/$(HANDOFF_STAGE).gds $(HANDOFF_SIGNOFF)/report.json \
+  $(wildcard $(HANDOFF_SIGNOFF)/parasitics/*.spef) $(wildcard $(HANDOFF_SIGNOFF)/timing/*/*/sta.tsv) \
   constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
   flow/handoff.tcl flow/handoff_model.tcl flow/handoff_lef.tcl flow/handoff_spef.tcl flow/handoff_lib.tcl \
   flow/handoff_ports.tcl flow/handoff_inputs.py flow/handoff_sdc.sh flow/handoff_sdc.tcl flow/handoff_readback.tcl \
@@ -284,7 +298,7 @@ handoff: $(HANDOFF)/load.log
 $(HANDOFF)/load.log: build/stamps/handoff.sum
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
-	python3 flow/handoff_inputs.py $(HANDOFF_STAGE) build/signoff/bitonto_itc $(HANDOFF)
+	python3 flow/handoff_inputs.py $(HANDOFF_STAGE) $(HANDOFF_SIGNOFF) $(HANDOFF)
 	HANDOFF_STAGE=$(HANDOFF_STAGE) $(OPENROAD) -log $(HANDOFF)/logs/views.log flow/handoff.tcl > /dev/null
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(OPENROAD) -log $(HANDOFF)/logs/model_$$corner.log flow/handoff_model.tcl > /dev/null; \
@@ -300,7 +314,7 @@ $(HANDOFF)/load.log: build/stamps/handoff.sum
 	  HANDOFF_CORNER=$$corner sta -no_init -exit flow/handoff_lib.tcl > $(HANDOFF)/logs/lib_$$corner.log; \
 	done
 	printf '%s\n' $(HANDOFF_SDCS) | HANDOFF_STAGE=$(HANDOFF_STAGE) xargs -P $(THREADS) -n 1 flow/handoff_sdc.sh
-	python3 flow/handoff_readback.py build/signoff/bitonto_itc $(HANDOFF)/logs $(HANDOFF_SDCS) > $(HANDOFF)/readback.txt \
+	python3 flow/handoff_readback.py $(HANDOFF_SIGNOFF) $(HANDOFF)/logs $(HANDOFF_SDCS) > $(HANDOFF)/readback.txt \
 	  || { cat $(HANDOFF)/readback.txt; exit 1; }
 	for log in views model_SS model_FF model_TT lef_top lef_logic lef_physical spef_SS spef_FF spef_TT lib_SS lib_FF lib_TT \
 	  $(addprefix sdc_,$(HANDOFF_SDCS)); do \
@@ -339,7 +353,7 @@ $(RM)/synth/bitonto_itc.v: build/stamps/rm_synth.sum
 	mkdir -p $(RM_ORFS_WORK)
 	time $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(RM_ORFS_WORK) NUM_CORES=$(THREADS) \
-	  VERILOG_FILES="$$(LC_ALL=C ls $(CURDIR)/$(RM)/src/rtl/*.sv)" \
+	  VERILOG_FILES="$$(LC_ALL=C ls $(CURDIR)/$(RM)/src/rtl/*.sv | tr '\n' ' ')" \
 	  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*' \
 	  $(RM_ORFS_RESULTS)/1_2_yosys.v 2>&1 | tail -n 40
 	cp $(RM_ORFS_WORK)/reports/asap7/bitonto_itc/base/synth_stat.txt $(RM)/synth/synth_stat.txt
