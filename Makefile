@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
+RM := build/report_mask
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: signoff-base signoff-report-mask report-mask-sources report-mask-eco report-mask-own-checks ci-report-mask scan-flush reset-x mbist-faults vt-mix all synth floorplan place picture picture-final ir-map cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist bad-inputs bad-inputs-handoff ci ci-function handoff clean FORCE
@@ -331,7 +332,6 @@ bad-inputs-handoff: $(HANDOFF)/load.log
 	tests/bad_inputs/handoff_sdc.sh
 
 # release 1.2: REPORT_MASK as a functional ECO on the base's final database
-RM := build/report_mask
 RM_PATCHES := $(wildcard eco/report_mask/*.patch)
 INPUTS_rm_sources := eco/report_mask/sources.sh $(RM_PATCHES) design.json $(RTL) $(wildcard tests/model/*.py) \
   $(wildcard tb/*.sv) $(wildcard model/*.py)

@@ -393,6 +393,62 @@ had 37 ps. On r16's final database the ECO made four clock buffers on the
 two branches slower or faster and raised the hop from -11.2 ps to +6.1 ps
 in its own view.
 
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 adds REPORT_MASK to the sequencer (doc/interface.rst) as an ECO
+on the base's final database, after its threshold-voltage ECO, so that the
+base's placement, clock tree, grid and pins stay as they are. The released
+RTL, bench, model and flow scripts are not changed. ``eco/report_mask/``
+holds the patches to the RTL, the bench and the model, which
+``eco/report_mask/sources.sh`` applies to copies under
+``build/report_mask/src``, and the scripts of the ECO stage. make
+synthesises the patched RTL with the base's ``flow/config.mk`` and
+``DONT_USE_CELLS``, the sources alone replaced.
+
+The logic difference is found by ``eco/report_mask/diff.py``. It simulates
+the base's final netlist and the patched synthesis as combinational logic
+cut at every flop, latch, macro and port, with 65,536 random vectors at a
+one probability of 0.5 and 8,192 each at 0.1 and 0.9, and compares each
+register's next state. Registers whose next state differs are the changed
+ones, and registers of the patched synthesis only are the new ones. Each of
+their input cones is walked back in the patched netlist to nets whose
+signature a base net of the same name, or a base net with a pin in the
+sequencer, shares. The gates passed on the way are the new cells. A second
+simulation with other vectors checks the patched base against the
+synthesis before the difference is written. Nets of other units were
+first reused as well, and one of them matched on every vector and
+differed in five registers' next state under sign-off's equivalence
+check, which is the proof. The synthesis rebuilt the read multiplexer of
+reply bits 8:0, so those bits take new gates for the whole multiplexer
+rather than one more input each.
+
+``eco/report_mask/eco.tcl`` then works on the base's final database:
+
+- new cells and nets are created by name, and each changed register's D
+  pin is moved to its new cone (ahead of any hold buffers in front of it);
+- each new cell starts at the mean of its nets' centres, fillers within
+  4 um of every start point are taken out, every base cell is locked, and
+  the legalizer places the new cells in the free sites. The fillers
+  removed under new cells are listed in ``fillers_removed.txt``, the
+  others go back unchanged, and single-site fillers close the gaps;
+- each new flop is an SDFHx1 on the nearest leaf of the configuration
+  clock gate's branch, at most three to a leaf, and goes into that leaf's
+  chain just ahead of one of its flops, so that both of its scan links join
+  flops of one leaf. The leaves' flops lie in chains 2, 3 and 4, so those
+  get three new flops each and every chain keeps its scan_in and scan_out;
+- the wires of every net whose pins changed are removed and routed again,
+  globally from the base's global-route state and then in detail. The
+  guides of unchanged nets are dropped first. With them kept, the router's
+  guide set-up on this database grew past 37 GB and was stopped by the
+  kernel.
+
+Sign-off of the ECO (``signoff/bitonto_itc_report_mask.toml``) includes the
+same locked limits, compares equivalence with the patched synthesis, and
+holds ports, pins, pin order, outline and placement to the base's final
+database in its frozen table. Its goals bound cells added, removed,
+resized and moved and nets rerouted from the difference.
+
 Results
 -------
 
