@@ -333,7 +333,7 @@ bad-inputs-handoff: $(HANDOFF)/load.log
 
 # release 1.2: REPORT_MASK as a functional ECO on the base's final database
 RM_PATCHES := $(wildcard eco/report_mask/*.patch)
-INPUTS_rm_sources := eco/report_mask/sources.sh $(RM_PATCHES) design.json $(RTL) $(wildcard tests/model/*.py) \
+INPUTS_rm_sources := eco/report_mask/sources.sh $(RM_PATCHES) design.json $(RTL) $(wildcard tests/model/*.py tests/cases/*/*) \
   $(wildcard tb/*.sv) $(wildcard model/*.py)
 
 report-mask-sources: $(RM)/src/design.json

@@ -285,7 +285,9 @@ planned and not yet run. A run's entry says what it measured.
      - patched bench: a masked lane that times out and one with a
        protocol error are reported, a masked lane over THRESHOLD is not
        while unmasked lanes are
-     - planned
+     - passes on the patched RTL (runs ``mask_reports`` and ``mask``);
+       gate-level runs not made, since the ECO has no netlist yet (run
+       r23)
    * - E2
      - The released bench sweeps every register address from 0x32F down
        to 0x300 in its config and reset runs and expects 0 at the
@@ -299,7 +301,9 @@ planned and not yet run. A run's entry says what it measured.
        than the RTL patch.
      - patched bench config and reset runs, and gatesim on the ECO
        netlist
-     - planned
+     - config and reset pass on the patched RTL and fail on the released
+       one; gatesim on the ECO netlist not run (run r23 wrote no ECO
+       database)
    * - E3
      - Release 1.1 is commit c41e269, and the threshold-voltage ECO was
        changed after it (its guards read the worst slack from a path
@@ -312,4 +316,6 @@ planned and not yet run. A run's entry says what it measured.
        release 1.1 (8 swaps, setup +31.9 ps at SS, hold +3.23 ps at FF).
      - the base's verdict in the release 1.2 ``make signoff``, with the
        comparison in its run record
-     - planned
+     - passes: run r23's base gave SIGNOFF PASS with 8 swaps, setup
+       +31.9 ps at SS and hold +3.23 ps at FF, and its final database
+       equals run r22's byte for byte

@@ -257,7 +257,20 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - 0 (drc, lvs and routing pass)
      - 9,120
      - r22_leaf_sizing.rst
+   * - r23
+     - 9
+     - base from an empty folder (final database equal to r22's), SIGNOFF
+       PASS, 28 passed; report-mask ECO: 419 cells added, 831 nets
+       rerouted, detailed route stopped by hand with 207 violations after
+       11 iterations, no ECO database
+     - +31.9 (sign-off, base); ECO +8.1 on the global-route estimate
+     - 0
+     - +3.23 at FF (base)
+     - 0
+     - ECO: 207 router violations
+     - 9,120 (base)
+     - r23_report_mask.rst
 
 ``signoff.csv`` holds the main figures of the last full sign-off run that
-passed (run r22), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is
+passed (runs r22 and r23, whose base figures are equal), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is
 generated and is not edited by hand.

@@ -9,7 +9,7 @@ rm -rf "$dest"
 mkdir -p "$dest"
 cp -r rtl tb model "$dest"/
 mkdir -p "$dest/tests"
-cp -r tests/model "$dest/tests"/
+cp -r tests/model tests/cases "$dest/tests"/
 for patch in rtl bench model; do
     if [[ -s $here/$patch.patch ]]; then
         patch --quiet --no-backup-if-mismatch -p1 -d "$dest" < "$here/$patch.patch"

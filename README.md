@@ -16,6 +16,31 @@ placement are the project's own OpenROAD stages.
 
 ![routed layout, final database of run r22](runs/r22_routed.png)
 
+## Release 1.2 in progress
+
+Release 1.2 adds the test register REPORT_MASK (0x30F, doc/interface.rst)
+as a functional ECO on release 1.1's routed database, with the RTL, bench
+and model changes as patches in `eco/report_mask/`. It is **not signed
+off**. In run r23 (runs/r23_report_mask.rst) the base, built from an empty
+folder with the threshold-voltage ECO's path-search guards, gave SIGNOFF
+PASS with a final database equal to run r22's byte for byte. The ECO stage
+added 419 cells (9 scan flops, 410 gates, no base cell moved or removed
+apart from 1,743 fillers under new cells) and passed sign-off's
+equivalence and frozen checks at global route, but its detailed route of
+831 nets was stopped with 207 violations on M1 and M2, so there is no ECO
+database and no ECO sign-off or hand-off. The row stands in
+signoff/pending. The patched bench passes on the patched RTL (10 runs,
+lines 99.06%, branches 98.27%, mutants 30 of 30 and 20 of 20).
+
+| ECO figure (run r23) | value |
+| --- | --- |
+| new and changed registers | 9 new, 19 changed (`threshold_pending`, `reply_data[8:0]`, `flags[7]`) |
+| cells added, removed, resized, moved | 419, 0, 0, 0 (fillers aside) |
+| nets rerouted | 831 (sign-off's frozen check: 412 at global route) |
+| scan chains | 572 to 576 flops, ends unchanged |
+| worst setup on the global-route estimate | +8.1 ps (`u_seed_store/read_address[5]`) |
+| ECO stage | 16 min to the first routing iteration, then 11 iterations in 1 h 22 min, stopped at 207 violations, peak 39.0 GB |
+
 ## Targets and results
 
 Each figure names the run that made it (runs/) and the commit of its files.
@@ -104,6 +129,11 @@ needed.
 - the realign assertions wait for the first reset, and the memory-fault
   check has a write-disturb case that catches an inverted BIST data bit.
 
+**Open after run r23**: the report-mask ECO's detailed route, sign-off,
+own checks and hand-off (above and runs/r23_report_mask.rst). The
+threshold-voltage ECO's path-search guards (commit 910052f) have now had
+their full build (run r23), with the same 8 swaps as run r22.
+
 **Open after run r22**, listed with their figures in runs/r22_leaf_sizing.rst:
 
 - the tree's long leaf-parent nets (up to 186 um) remain, and with them the
@@ -113,11 +143,6 @@ needed.
   capacitance about 1.2 times the extraction's; the long nets add its
   tail. Splitting the leaf groups of those nets moved a port register
   65.6 ps from the mean, beyond the 47.15 ps limit, so it was not taken;
-- the ECO reads its worst slack from a path search since commit 910052f,
-  after the release commit: the session's tracked worst slack had gone
-  stale (-1141.3 ps in run r22, -1161.8 ps in run r21). The changed stage
-  wrote run r22's ECO database byte for byte in a scratch folder, but no
-  full build has used it yet;
 - the detailed router's memory (35 GB) did not change, and its cause in
   the grid's lower layers was not studied.
 
@@ -134,8 +159,10 @@ the protocol models.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests and generated cases, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, the floorplan check, the bump-map check, the scan flush, the four-state reset run of the RTL and of the placed netlist, the Vt mix, every own check on a damaged input, and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS, sign-off's extraction and timing of the final database (`--only parasitics,slack`), the ECO stage (threshold-voltage swaps) on those parasitics, `signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc` on the ECO database, then the own checks on the ECO netlist and the IR map, and one `VERDICT:` line (about 3 h 10 min from an empty build folder in run r20, 3 h 8 min in run r22, outside CI) |
+| `make ci` | the test command: model tests and generated cases, `signoff run --only lock,design,bench,coverage,mutants`, the patched copies with their model tests and `signoff run signoff/bitonto_itc_report_mask.toml --only lock,design,bench`, the four-state reset run and BIST fault check of the RTL, synthesis, floorplan and placement, then side by side the floorplan check, the bump-map check, the scan flush, the Vt mix, the four-state reset run of the placed netlist, every own check on a damaged input, and `signoff run --early` on the placed database |
+| `make signoff` | `make signoff-base` and then `make signoff-report-mask`, each ending in a `VERDICT` line |
+| `make signoff-base` | the whole flow to GDS, sign-off's extraction and timing of the final database (`--only parasitics,slack`), the threshold-voltage ECO on those parasitics, `signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc` on its database, then the own checks on its netlist and the IR map (2 h 30 min to the ECO database and 50 min of sign-off in run r23, outside CI) |
+| `make signoff-report-mask` | the patched copies, the patched synthesis, the logic difference and the report-mask ECO stage on the base's final database, then `signoff run signoff/bitonto_itc_report_mask.toml` and the own checks on the ECO netlist (not completed yet, run r23) |
 | `make eco` | the scripted ECO on the routed database, which swaps cells between threshold-voltage flavours and routes nothing |
 | `make handoff` | the hand-off views of the database that the last sign-off run read: GDS, abstract LEF, Liberty models of the func mode at SS, FF and TT, netlists, SPEF and an SDC for each mode and corner, each loaded once in OpenROAD or sta, with the SDCs read back against sign-off's slack (run it after `make signoff`) |
 | `make bad-inputs-handoff` | the read-back check of the hand-off SDCs on damaged inputs (after `make handoff`, outside CI) |
