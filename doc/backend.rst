@@ -443,6 +443,10 @@ rather than one more input each.
   guide set-up on this database grew past 37 GB and was stopped by the
   kernel.
 
+In run r23 the detailed route of the 831 nets did not converge. It left
+207 violations on M1 and M2 after eleven iterations and was stopped, so the
+stage wrote no database (runs/r23_report_mask.rst).
+
 Sign-off of the ECO (``signoff/bitonto_itc_report_mask.toml``) includes the
 same locked limits, compares equivalence with the patched synthesis, and
 holds ports, pins, pin order, outline and placement to the base's final
