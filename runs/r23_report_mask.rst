@@ -122,13 +122,15 @@ M2 end-of-line keep-outs 27), because the session had no time left for
 the ECO's sign-off and hand-off. No ECO database, DEF, GDS or netlist was
 written, and the ECO's sign-off, own checks and hand-off did not run.
 
-The violations are on M1 and M2, where the new cells' pins are. The cells
-were placed in sites freed from fillers, and fillers have no pins, so base
-nets may run M1 and M2 wires over those sites. The router keeps the wires
-of every net that it does not route, so it cannot clear a short or a
-spacing error against them. Not checked in this run: the next step is to
-count, after placement, the base wires over each new cell's pins and
-either avoid those sites or route those nets again too.
+The violations are on M1 and M2, where the new cells' pins are. One
+possible cause was that base nets run M1 or M2 wires over the sites freed
+from fillers, which the router keeps fixed. That was checked afterwards on
+the stage's global-route database: in its DEF no M1 or M2 segment of a net
+that kept its wires overlaps any of the 419 new cells (a count over 234,197
+M2 segments). The cause is therefore still open. The router's report of
+the markers was not written, since the run was stopped; the next run should
+let the router write its report after a fixed number of iterations and
+place the markers against the new cells.
 
 Not run
 -------

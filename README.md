@@ -27,7 +27,7 @@ PASS with a final database equal to run r22's byte for byte. The ECO stage
 added 419 cells (9 scan flops, 410 gates, no base cell moved or removed
 apart from 1,743 fillers under new cells) and passed sign-off's
 equivalence and frozen checks at global route, but its detailed route of
-831 nets was stopped with 207 violations on M1 and M2, so there is no ECO
+831 nets was stopped with 207 violations on M1 and M2 (cause not found), so there is no ECO
 database and no ECO sign-off or hand-off. The row stands in
 signoff/pending. The patched bench passes on the patched RTL (10 runs,
 lines 99.06%, branches 98.27%, mutants 30 of 30 and 20 of 20).
