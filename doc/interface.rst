@@ -421,8 +421,9 @@ Start
 ~~~~~
 
 A write of 1 to CONTROL.start is accepted when no test and no BIST run is
-active, STATUS.seeds_loaded and STATUS.signatures_loaded are 1 and LENGTH is at
-least 4. Otherwise it is dropped and sets STATUS.start_rejected. A second start
+active, no fault report of a test ended by the watchdog or hard limit is still
+waiting, STATUS.seeds_loaded and STATUS.signatures_loaded are 1 and LENGTH is
+at least 4. Otherwise it is dropped and sets STATUS.start_rejected. A second start
 during a test is therefore rejected and leaves the test unchanged. An accepted
 start clears the result bits, the disagreement counts and the fault flags of
 every lane, takes the tag from CONTROL bits 3:2 and sets STATUS.running. A
@@ -471,6 +472,11 @@ stimulus index and tag. A response flit is checked in this order:
    test.
 4. Otherwise it is taken.
 
+A response that is in decode at the edge at which the test ends, however it
+ends, is dropped as stale. Only STALE_COUNT counts it, and it raises no
+report. A response is in decode at the edge after the one at which the pin
+registers sample it.
+
 A slice is voted when every lane has delivered it, which can only happen at
 the arrival of the last lane's flit. Slices are voted in order. A drained
 backlog is voted at one slice per cycle when the lagging lane's flits arrive
@@ -507,7 +513,15 @@ sets STATUS.hard_timeout. The hard limit finds a core that stops taking
 stimulus: the router then holds ``noc_tx_stop`` and the watchdog alone would
 wait for ever. Either way every lane that has not delivered the oldest slice
 is reported with kind 2. When no lane has delivered it, no lane is reported
-and STATUS.silent_timeout is set. STATUS.aborted is set.
+and STATUS.silent_timeout is set.
+
+The test ends at the edge at which a counter reaches its limit. STATUS.running
+is cleared and STATUS.aborted set at that edge, and votes in flight, queued
+stimulus and later responses are handled as at an abort. The kind 2 reports,
+and any report that was already waiting, are then sent one per cycle. Until
+the last of them has left, a start is rejected, CONTROL.abort does nothing,
+and a rising edge of ``mbist_start`` starts its BIST run without setting
+STATUS.bist_abort or discarding a report.
 
 Abort
 ~~~~~
@@ -517,13 +531,43 @@ does the same and also sets STATUS.bist_abort. Fault reports not yet sent are
 discarded, none is sent after the abort, and STATUS.aborted is set. Votes in
 flight are discarded too, so the DISAGREE counts stand as they were when the
 abort took effect. A response that is in decode at that edge is dropped as
-stale, and so is every later response of the test. Stimulus flits still
+stale, and so is every later response of the test (see Responses and
+realignment). Stimulus flits still
 queued in the block are discarded, so every stimulus flit that a core sees
 was presented on ``noc_tx`` before the abort. A queued status reply still
 leaves. An abort with no test running does nothing.
 
 A watchdog or hard-limit expiry ends the test in the same way, except that
-its own lane reports are sent.
+its fault reports are sent (see Watchdog).
+
+Endings at one edge
+~~~~~~~~~~~~~~~~~~~
+
+A test ends once. When two ways of ending take effect at the same edge, the
+outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - at one edge
+     - outcome
+   * - last slice voted and compared, every report sent, and CONTROL.abort
+     - STATUS.done. The abort finds no test running.
+   * - the same end and a rising edge of ``mbist_start``
+     - STATUS.done, and the BIST run starts. STATUS.aborted and
+       STATUS.bist_abort stay 0.
+   * - a watchdog or hard-limit expiry and CONTROL.abort
+     - the expiry alone: STATUS.aborted, STATUS.hard_timeout or
+       STATUS.silent_timeout, and its kind 2 reports, which set
+       STATUS.lane_fail as they leave.
+   * - an expiry and a rising edge of ``mbist_start``
+     - the expiry alone, and the BIST run starts. STATUS.bist_abort stays 0.
+
+An expiry and the last vote cannot end a test at one edge, because the
+counters run only while a sent slice is not voted. The edge at which a
+rising edge of ``mbist_start`` takes effect is the one after the edge at
+which the pin register first samples it at 1.
 
 Fault reports
 -------------
