@@ -102,12 +102,11 @@ planned and not yet run. A run's entry says what it measured.
        mode.
      - medium
      - func puts no case analysis on the BIST select, and bist holds it at 1.
-     - sign-off timing in func and bist, run r08: both modes are timed with
-       the select free in func, and the worst setup path of each, from the
-       BIST element counter through the wrapper multiplexers to the lane 7
-       write data, stands in the run record
-     - run; the select paths are timed, and the worst misses setup by
-       4.9 ps before the ECO stage
+     - sign-off timing in func and bist, run r22, with the select free in
+       func
+     - passes: setup +31.9 ps at SS in func and bist, whose worst path is
+       the NoC input ``noc_rx_data[179]`` and not a BIST path, and hold
+       +3.23 ps at FF
    * - DR9
      - Drain window at SS. The fakeram Liberty's own clock power plus the
        estimates, and 15 bump sites on a die equal to the core, give about
@@ -116,23 +115,19 @@ planned and not yet run. A run's entry says what it measured.
      - Macros count at exactly the estimates (power analysis on Liberty
        copies without internal power). The die is chosen with the bump
        array, and strap density follows the load.
-     - sign-off power and IR at the drain window, run r08 (78.2 mW, of
-       which the macro estimates are 36.2 mW), and the IR map at 1.25 times
-       the load
-     - fails: 3.63% (VDD) and 3.85% (VSS) at 1.25 times the load against
-       3%, in a strip beside the east macro stack, where the cell rails end
-       10.5 um past the last M5 strap that feeds them; open
+     - sign-off power and IR at the drain window, run r22 (76.5 mW, of
+       which the macros are 35.8 mW), and the IR map at 1.25 times the load
+     - passes: static drop VDD 1.24% and VSS 1.29% at the peak against
+       2.4%, and 1.547% (VDD) and 1.617% (VSS) in the own map at 1.25
+       times the load against 3%
    * - DR10
      - ``scan_en`` held at 0 in func and bist and at 1 in shift. The
        scan-enable network is then never timed, and sign-off rejects an
        inserted enable that keeps one value in every mode.
      - medium
      - shift holds only ``scan_mode`` at 1 and leaves ``scan_en`` free.
-     - sign-off timing in shift, run r08: 29,863 endpoints timed with
-       ``scan_en`` free, setup +2.179 ns at SS; hold -5.7 ps at FF on two
-       scan inputs
-     - run; the scan-enable network is timed, and two scan inputs miss
-       hold by 5.7 ps before the ECO stage
+     - sign-off timing in shift, run r22, with ``scan_en`` free
+     - passes: setup +2,409.0 ps at SS and hold +3.23 ps at FF
    * - DR11
      - A core stops taking stimulus. Its copies back up, the router holds
        ``noc_tx_stop``, and the watchdog, paused by stop, never expires,

@@ -532,8 +532,10 @@ obligations:
    * - obligation
      - rule
    * - stop towards the block
-     - The router sends at most two flits after the cycle in which it sees
-       ``noc_rx_stop`` at 1. The block accepts those two in every state.
+     - The router may still present a flit in the cycle in which it first
+       sees ``noc_rx_stop`` at 1 and in the two cycles after it, and none
+       later. The block processes those flits during a BIST run and drops
+       them in reset.
    * - stop from the router
      - When the router raises ``noc_tx_stop`` in cycle t, the block may
        still present a flit in cycles t and t+1. The router must accept

@@ -115,8 +115,8 @@ Flits
 
 A flit is transferred in every cycle in which its valid bit is 1. There is
 no handshake. Each side has a stop signal instead, and the receiver must
-accept every flit that is sent while it has not asked to stop and the two
-that may follow its stop.
+accept every flit that is sent while it has not asked to stop and those that
+Flow control allows after its stop.
 
 Header
 ~~~~~~
@@ -186,11 +186,11 @@ none from cycle t+2 until two cycles after ``noc_tx_stop`` falls. Flits wait
 in the block while it is stopped, and no stimulus is lost or reordered.
 
 ``noc_rx_stop`` is 1 while the block is in reset and during a memory BIST run,
-and 0 otherwise. The router may send up to two flits after it sees stop. Those
-that arrive during a BIST run are processed normally before the run starts.
-Those that arrive in reset are dropped. The block never stops its ingress for
-lack of space: response flits and register writes are consumed at one per
-cycle in every state.
+and 0 otherwise. The router may still present a flit in the cycle in which it
+first sees ``noc_rx_stop`` at 1 and in the two cycles after it. Those flits
+are processed during a BIST run and dropped in reset. The block never stops
+its ingress for lack of space: response flits and register writes are
+consumed at one per cycle in every state.
 
 Register map
 ------------
@@ -198,7 +198,8 @@ Register map
 Register addresses are the index field of register-write and register-read
 packets. Writes to a read-only or unmapped address are ignored, and reads of
 an unmapped address or of a seed or signature address return 0. A seed or
-signature is written whole with one packet.
+signature is written whole with one packet. A register takes the low bits of
+the payload up to its width, and the higher bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +367,7 @@ STATUS
    * - 8
      - read_dropped
      - sticky
-     - a register read came while the previous reply was still waiting
+     - a register read was dropped (see Register access)
    * - 9
      - silent_timeout
      - result
@@ -397,7 +398,8 @@ STATUS
      - the test ended by HARD_LIMIT
 
 Writing 1 to a result or sticky bit clears it. An accepted start also clears
-every result bit.
+every result bit. A bit that is set at the edge at which a write of 1 clears
+it stays set.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -407,12 +409,18 @@ arrival. A write takes effect at the second edge after the pin registers sample 
 and a read returns the value that stands after every earlier write. A start
 therefore acts only after every earlier write has reached its memory or
 register, including a seed or signature written in the cycle before it.
+Responses and other ingress flits travel the same pipeline, so a read sees
+STALE_COUNT, OUTSIDE_COUNT, PROTOCOL_COUNT and STATUS.bad_kind after every
+flit that arrived before it. A read sampled six or more edges after the
+response that completes a slice sees that slice in DISAGREE.
 
 A register read is answered by one status packet. Its core field is the core
 field of the read, its index is the address and its other header fields are
-0. One reply waits in the block at a time. A read that arrives while the
-previous reply has not yet left is dropped and sets STATUS.read_dropped. A
-reply leaves before any stimulus that is waiting.
+0. One reply waits in the block at a time. A read is dropped, and sets
+STATUS.read_dropped, when the previous reply has not been presented on
+``noc_tx`` by the cycle after the one in which the read is sampled. A reply
+goes ahead of every stimulus flit that has not yet entered the two-entry
+egress queue, so at most two stimulus flits leave before it.
 
 Tests
 -----
@@ -423,11 +431,13 @@ Start
 A write of 1 to CONTROL.start is accepted when no test and no BIST run is
 active, no fault report of a test ended by the watchdog or hard limit is still
 waiting, STATUS.seeds_loaded and STATUS.signatures_loaded are 1 and LENGTH is
-at least 4. Otherwise it is dropped and sets STATUS.start_rejected. A second start
-during a test is therefore rejected and leaves the test unchanged. An accepted
-start clears the result bits, the disagreement counts and the fault flags of
-every lane, takes the tag from CONTROL bits 3:2 and sets STATUS.running. A
-write with both start and abort is treated as an abort alone.
+at least 4. Otherwise it is dropped and sets STATUS.start_rejected. A second
+start during a test is therefore rejected and leaves the test unchanged. A
+start that takes effect at the edge that detects ``mbist_start`` is rejected
+and sets STATUS.start_rejected. An accepted start clears the result bits,
+the disagreement counts and the fault flags of every lane, takes the tag
+from CONTROL bits 3:2 and sets STATUS.running. A write with both start and
+abort is treated as an abort alone.
 
 The control processor chooses the tag. It must choose one that no response
 still owed by the group's cores can carry, because a response whose tag
@@ -504,16 +514,19 @@ report has been sent. STATUS.done is then set and STATUS.running cleared.
 Watchdog
 ~~~~~~~~
 
-While a test runs and some sent slice is not voted, two counters count the
-cycles since the last vote or since the oldest slice was sent, whichever is
-later. The watchdog counter pauses in cycles in which the registered
-``noc_tx_stop`` is 1 and the test ends when it reaches WATCHDOG. The hard
-counter never pauses and the test ends when it reaches HARD_LIMIT, which also
-sets STATUS.hard_timeout. The hard limit finds a core that stops taking
-stimulus: the router then holds ``noc_tx_stop`` and the watchdog alone would
-wait for ever. Either way every lane that has not delivered the oldest slice
-is reported with kind 2. When no lane has delivered it, no lane is reported
-and STATUS.silent_timeout is set.
+While a test runs, two counters count the cycles since the last vote or
+since the oldest slice was sent, whichever is later. Neither counter runs
+while every sent slice has been voted, so a test that the router stops then
+runs until it is aborted. The watchdog counter pauses in cycles in which the
+registered ``noc_tx_stop`` is 1 and the test ends when it reaches WATCHDOG.
+The hard counter never pauses and the test ends when it reaches HARD_LIMIT,
+which also sets STATUS.hard_timeout. A response that completes the oldest
+slice in the cycle in which a counter reaches its limit may or may not
+prevent the expiry. The hard limit finds a core that stops taking stimulus:
+the router then holds ``noc_tx_stop`` and the watchdog alone would wait for
+ever. Either way every lane that has not delivered the oldest slice is
+reported with kind 2. When no lane has delivered it, no lane is reported and
+STATUS.silent_timeout is set.
 
 The test ends at the edge at which a counter reaches its limit. STATUS.running
 is cleared and STATUS.aborted set at that edge, and votes in flight, queued
@@ -563,6 +576,9 @@ outcome is as follows.
        STATUS.lane_fail as they leave.
    * - an expiry and a rising edge of ``mbist_start``
      - the expiry alone, and the BIST run starts. STATUS.bist_abort stays 0.
+   * - CONTROL.abort and a rising edge of ``mbist_start``
+     - the test ends with both STATUS.aborted and STATUS.bist_abort set, and
+       the BIST run starts.
 
 An expiry and the last vote cannot end a test at one edge, because the
 counters run only while a sent slice is not voted. The edge at which a
@@ -598,7 +614,7 @@ most once per kind in a test.
    * - 3
      - protocol error
      - LANE_CORE j
-     - pattern of the oldest slice at the time of the error
+     - pattern of the oldest slice not yet voted, sent or not
 
 fault_pattern is the pattern number modulo 256, and 255 for a slice of window
 0. A signature mismatch is reported once for each pattern that mismatches.
@@ -614,9 +630,8 @@ its threshold reports would otherwise repeat in every test. Clearing its
 lane's bit in REPORT_MASK stops them and leaves every other check of that lane
 in place.
 
-REPORT_MASK is written from payload bits LANES-1:0, and the other bits are
-ignored. A read returns it in bits LANES-1:0 of the reply and 0 above. It is a
-test register, so a write during a test is dropped, leaves it unchanged and
+A read returns REPORT_MASK in bits LANES-1:0 of the reply and 0 above. It is
+a test register, so a write during a test is dropped, leaves it unchanged and
 sets STATUS.write_rejected, and the mask stays constant while a test runs.
 Reset returns it to all ones. A BIST run and the start, end or abort of a test
 leave it unchanged.
@@ -663,8 +678,12 @@ Memory BIST
 -----------
 
 A rising edge of ``mbist_start`` starts a BIST run when none is active, and is
-ignored during one. ``noc_rx_stop`` rises at once, a running test is aborted,
-and the ingress drains the flits that the router still sends. The controller
+ignored during one. ``mbist_start`` is first sampled at the third edge at
+which ``rst_n`` is high, and a run starts on a 1 that follows a 0 sampled at
+or after that edge, so a pin held at 1 through reset starts no run.
+``noc_rx_stop`` rises at the second edge after the edge at which the pin
+register first samples ``mbist_start`` at 1, a running test is aborted, and
+the ingress drains the flits that the router still sends. The controller
 then runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0,
 with all-zero and all-one words) on every macro in parallel. At its end
 MBIST_RESULT holds the fail bit of each macro, ``mbist_fail`` is their OR,
@@ -697,10 +716,11 @@ status bits are cleared and the test registers return to their reset values.
 
 The synchronizer releases the reset at the second edge at which ``rst_n`` is
 high. ``noc_rx_stop`` falls at the third edge, and a flit presented in the
-cycle after that edge is accepted. A reset in mid-test ends the test without
-any report. Responses of that test that arrive afterwards are dropped as
-stale while no test runs, and the next test needs a tag that they cannot
-carry (see Start).
+cycle after that edge is accepted. Memory BIST gives the first edge at which
+``mbist_start`` is sampled after a reset. A reset in mid-test ends the test
+without any report. Responses of that test that arrive afterwards are
+dropped as stale while no test runs, and the next test needs a tag that they
+cannot carry (see Start).
 
 In scan mode (``scan_mode`` at 1) the synchronizer is bypassed and ``rst_n``
 resets the block directly.
@@ -709,8 +729,8 @@ Integration requirements
 ------------------------
 
 - The router must accept the two flits that may follow ``noc_tx_stop``.
-- The router must send the block at most two flits after it sees
-  ``noc_rx_stop``.
+- The router must present no flit to the block after the cycles that Flow
+  control allows once it sees ``noc_rx_stop`` at 1.
 - The router must deliver waiting response flits to the block oldest slice
   first, by the slice number in the header. The backlog drain of one slice
   per cycle rests on this. Under round-robin arbitration the drain slows to

@@ -52,8 +52,9 @@ raise and hold it at any time. The block may present two flits after stop,
 and a third is an overflow. Each core answers every stimulus flit in order
 with its tag and index. The router delivers the responses of different cores
 and the register writes of the control processor to noc_rx in any order.
-While noc_rx_stop is 1 the router may still deliver two flits. Those are
-dropped in reset and processed normally in the drain before a March run.
+While noc_rx_stop is 1 the router may still deliver two flits, one fewer
+than the interface specification allows. Those are dropped in reset and
+processed normally in the drain before a March run.
 
 The control processor sends one register write at a time: a load of seeds
 and signatures, a start with a tag, or an abort. It sends a start only while
@@ -316,7 +317,7 @@ it.
      - mbist_start rises with no test running
      - noc_rx_stop rises and the status bits clear
    * - 2
-     - the router presents a register write to SEED 0 and one to SIGNATURE 0 in the two cycles after noc_rx_stop
+     - the router presents a register write to SEED 0 and one to SIGNATURE 0 in the two cycles after the one in which it first sees noc_rx_stop at 1
      - both are processed and set seeds_loaded and signatures_loaded
    * - 3
      - March run, then mbist_done rises
