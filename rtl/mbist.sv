@@ -22,8 +22,9 @@ module mbist #(
   output logic [LANES+2:0] result
 );
 
-  // the router can still send two flits after it sees noc_rx_stop, and the lane-buffer access and vote
-  // read of the last one end six edges after stop_request rises, so the march starts one edge later
+  // the router can still present a flit in the cycle in which it first sees noc_rx_stop and in the two
+  // after it, and the lane-buffer access and vote read of the last one end six edges after stop_request
+  // rises, so the march starts one edge later
   localparam logic [2:0] DRAIN_CYCLES = 3'd6;
 
   // the request register in each wrapper delays the last read by one edge, so its compare lands in the

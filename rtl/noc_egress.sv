@@ -80,14 +80,15 @@ module noc_egress (
     end
   end
 
-  // a flush marks queued stimulus to be discarded, which then leaves its slot without being presented, so the cores
-  // never see stimulus of an ended test after the next start
+  // a flush marks queued stimulus to be discarded, a stimulus flit pushed in the same cycle included, and a
+  // marked flit leaves its slot without being presented, so the cores never see stimulus of an ended test
+  // after the next start
   for (genvar slot = 0; slot < 2; slot++) begin : queue
     always_ff @(posedge clk) begin
       if (rst) begin
         discard[slot] <= 1'b0;
       end else if (push && tail == 1'(slot)) begin
-        discard[slot] <= 1'b0;
+        discard[slot] <= flush && stim_take;
       end else if (flush && slot_hdr[slot][25]) begin
         discard[slot] <= 1'b1;
       end

@@ -9,6 +9,7 @@ module noc_ingress #(
   output logic               noc_rx_stop,
   input  logic               stop_request,
   input  logic               running,
+  input  logic               flush,
   input  logic [1:0]         test_tag,
   input  logic [LANES*6-1:0] lane_core,
   output logic               resp_valid,
@@ -80,7 +81,7 @@ module noc_ingress #(
   assign resp_lane = core_match & -core_match;
   assign resp_valid = is_response && tag_match && core_match != '0;
 
-  // drop counts and config pipe
+  // drop counts and config pipe, with a response in decode at the end of a test counted as stale
   always_ff @(posedge clk) begin
     if (rst) begin
       stale_drop <= 1'b0;
@@ -89,8 +90,8 @@ module noc_ingress #(
       cfg_write <= 1'b0;
       cfg_read <= 1'b0;
     end else begin
-      stale_drop <= is_response && !tag_match;
-      outside_drop <= is_response && tag_match && core_match == '0;
+      stale_drop <= is_response && (!tag_match || flush);
+      outside_drop <= is_response && tag_match && !flush && core_match == '0;
       bad_kind <= rx_valid && !is_write && !is_read && !is_response;
       cfg_write <= is_write;
       cfg_read <= is_read;

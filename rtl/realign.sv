@@ -67,9 +67,9 @@ module realign #(
     end
   end
 
-  // protocol errors
+  // protocol errors, with a flush dropping the response in decode
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || flush) begin
       protocol_lane <= '0;
     end else begin
       protocol_lane <= lane_hit & ~index_match;

@@ -9,7 +9,6 @@ module sequencer #(
   input  logic [9:0]          cfg_addr,
   input  logic [23:0]         cfg_data,
   input  logic [5:0]          cfg_core,
-  input  logic                resp_valid,
   input  logic                stale_drop,
   input  logic                outside_drop,
   input  logic                bad_kind,
@@ -109,7 +108,6 @@ module sequencer #(
   logic [15:0]      status_value;
   logic [15:0]      drop_count [3];
   logic [2:0]       drop_event;
-  logic             expiring;
   logic             voted_all;
   logic             read_loaded;
   logic [9:0]       vote_position;
@@ -117,14 +115,20 @@ module sequencer #(
   logic [8:0]       vote_pattern_next;
   logic             last_vote_position;
   logic             outstanding;
+  logic             count_clear;
   logic [23:0]      watchdog_count;
+  logic [23:0]      watchdog_next;
   logic [23:0]      hard_count;
+  logic [23:0]      hard_next;
+  logic             watchdog_hit;
   logic             hard_hit;
+  logic             limit_hit;
   logic             expire;
   logic             silent;
   logic             end_test;
+  logic             abort_request;
   logic             abort_now;
-  logic             flushed_response;
+  logic             ending;
   logic             control_write;
   logic             start_write;
   logic             seed_write;
@@ -157,17 +161,22 @@ module sequencer #(
   // configuration pipe decode
   assign control_write = cfg_write && cfg_addr == ADDR_CONTROL;
   assign start_write = control_write && cfg_data[0] && !cfg_data[1];
-  assign abort_now = running && ((control_write && cfg_data[1]) || bist_start);
+  assign abort_request = running && ((control_write && cfg_data[1]) || bist_start);
   assign seed_write = cfg_write && !cfg_addr[9];
   assign signature_write = cfg_write && cfg_addr[9:8] == 2'b10;
   assign test_register = (cfg_addr >= ADDR_GROUP && cfg_addr <= ADDR_HARD_LIMIT)
                          || (cfg_addr >= ADDR_LANE_CORE && cfg_addr < ADDR_LANE_CORE + 10'(LANES));
   assign test_write = cfg_write && !running;
-  assign start = start_write && !running && !bist_busy && seeds_loaded && signatures_loaded && length >= 10'd4;
+  assign start = start_write && !running && !any_pending && !bist_busy && seeds_loaded && signatures_loaded
+                 && length >= 10'd4;
 
-  // a flush empties the vote pipeline at a start or an abort, and the egress queue at an abort or expiry
-  assign flush = start || abort_now;
-  assign queue_flush = abort_now || expire;
+  // an expiry or the natural end wins over an abort at the same edge
+  assign abort_now = abort_request && !expire && !end_test;
+  assign ending = abort_request || expire || end_test;
+
+  // a flush empties the vote pipeline when a test starts or ends, and the egress queue at an abort or expiry
+  assign flush = start || ending;
+  assign queue_flush = abort_request || expire;
 
   // test registers
   clock_gate u_config_gate (
@@ -248,29 +257,23 @@ module sequencer #(
       running <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
-    end else if (abort_now || end_test) begin
+    end else if (ending) begin
       running <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      expiring <= 1'b0;
-    end else if (expire) begin
-      expiring <= 1'b1;
-    end
-  end
-
   // compactor idle covers the tail from voted_valid on, and the two voter stages ahead of it are tracked
-  // here, so the last compare and threshold check have reported before the test ends
+  // here, so the last compare and threshold check have reported before the test ends. A protocol error
+  // on its way to a report holds the end in the same way.
   always_ff @(posedge clk) begin
     read_loaded <= read_valid;
   end
 
-  assign end_test = running && !any_pending && (expiring || (voted_all && !read_valid && !read_loaded && compactor_idle));
+  assign end_test = running && !any_pending && protocol_new == '0 && voted_all && !read_valid && !read_loaded
+                    && compactor_idle;
 
-  // issue window
-  assign issue_allow = running && !expiring && !abort_now && stim_index - vote_slice < 10'd64;
+  // issue window, closed in the cycle of an expiry
+  assign issue_allow = running && !abort_request && !(outstanding && limit_hit) && stim_index - vote_slice < 10'd64;
 
   // vote positions, with the pattern held as window minus one so that window 0 reads as -1
   assign last_vote_position = vote_position == length - 10'd1;
@@ -305,22 +308,23 @@ module sequencer #(
   end
 
   // watchdog and hard limit
+  // The limits are compared with the counters' next values and the hits are registered, which keeps the
+  // compares off the stimulus issue and the pipeline flush. WATCHDOG and HARD_LIMIT change only while no
+  // test runs, so the registered hits equal the compares of the counters.
   assign outstanding = sent_count != vote_slice;
+  assign count_clear = !outstanding || vote;
+  assign watchdog_next = count_clear ? '0 : tx_stopped ? watchdog_count : watchdog_count + 24'd1;
+  assign hard_next = count_clear ? '0 : hard_count + 24'd1;
 
   always_ff @(posedge clk) begin
-    if (!outstanding || vote) begin
-      watchdog_count <= '0;
-      hard_count <= '0;
-    end else begin
-      hard_count <= hard_count + 24'd1;
-      if (!tx_stopped) begin
-        watchdog_count <= watchdog_count + 24'd1;
-      end
-    end
+    watchdog_count <= watchdog_next;
+    hard_count <= hard_next;
+    watchdog_hit <= watchdog_next == watchdog;
+    hard_hit <= hard_next == hard_limit;
   end
 
-  assign hard_hit = hard_count == hard_limit;
-  assign expire = running && !expiring && outstanding && (watchdog_count == watchdog || hard_hit);
+  assign limit_hit = watchdog_hit || hard_hit;
+  assign expire = running && outstanding && limit_hit;
   assign silent = &lane_pending;
 
   // fault reports
@@ -421,17 +425,19 @@ module sequencer #(
   end
 
   // status flags
+  // The last report of a test ended by expiry can still be on the pins at the edge at which the next test
+  // starts, and its fail bit must not land in the new test.
   always_comb begin
     flag_set = '0;
-    flag_set[DONE] = end_test && !expiring;
-    flag_set[ABORTED] = abort_now || (end_test && expiring);
-    flag_set[BIST_ABORT] = running && bist_start;
+    flag_set[DONE] = end_test;
+    flag_set[ABORTED] = abort_now || expire;
+    flag_set[BIST_ABORT] = abort_now && bist_start;
     flag_set[START_REJECTED] = start_write && !start;
     flag_set[WRITE_REJECTED] = running && (seed_write || signature_write || (cfg_write && test_register));
     flag_set[READ_DROPPED] = cfg_read && reply_busy;
     flag_set[SILENT_TIMEOUT] = expire && silent;
-    flag_set[SIGNATURE_FAIL] = fault_valid && fault_kind == KIND_SIGNATURE;
-    flag_set[LANE_FAIL] = fault_valid && fault_kind != KIND_SIGNATURE;
+    flag_set[SIGNATURE_FAIL] = fault_valid && fault_kind == KIND_SIGNATURE && !start;
+    flag_set[LANE_FAIL] = fault_valid && fault_kind != KIND_SIGNATURE && !start;
     flag_set[BAD_KIND] = bad_kind;
     flag_set[HARD_TIMEOUT] = expire && hard_hit;
   end
@@ -448,12 +454,8 @@ module sequencer #(
 
   assign status_value = flags | {1'b0, mbist_fail, mbist_done, 9'd0, signatures_loaded, seeds_loaded, 1'b0, running};
 
-  // drop counters, with a response caught in decode by an abort counted as stale
-  always_ff @(posedge clk) begin
-    flushed_response <= resp_valid && abort_now;
-  end
-
-  assign drop_event = {protocol_error, outside_drop, stale_drop || flushed_response};
+  // drop counters
+  assign drop_event = {protocol_error, outside_drop, stale_drop};
 
   for (genvar i = 0; i < 3; i++) begin : drop
     always_ff @(posedge clk) begin

@@ -1,6 +1,6 @@
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
-@@ -75,6 +75,7 @@
+@@ -74,6 +74,7 @@
    localparam logic [9:0] ADDR_LANE_COUNT = 10'h30A;
    localparam logic [9:0] ADDR_MBIST_RESULT = 10'h30B;
    localparam logic [9:0] ADDR_DROP_COUNT = 10'h30C;
@@ -8,7 +8,7 @@
    localparam logic [9:0] ADDR_LANE_CORE = 10'h310;
    localparam logic [9:0] ADDR_DISAGREE = 10'h320;
  
-@@ -101,6 +102,7 @@
+@@ -100,6 +101,7 @@
    logic             config_clk;
    logic [23:0]      watchdog;
    logic [23:0]      hard_limit;
@@ -16,15 +16,15 @@
    logic             seeds_loaded;
    logic             signatures_loaded;
    logic [15:0]      flags;
-@@ -161,6 +163,7 @@
+@@ -165,6 +167,7 @@
    assign seed_write = cfg_write && !cfg_addr[9];
    assign signature_write = cfg_write && cfg_addr[9:8] == 2'b10;
    assign test_register = (cfg_addr >= ADDR_GROUP && cfg_addr <= ADDR_HARD_LIMIT)
 +                         || cfg_addr == ADDR_REPORT_MASK
                           || (cfg_addr >= ADDR_LANE_CORE && cfg_addr < ADDR_LANE_CORE + 10'(LANES));
    assign test_write = cfg_write && !running;
-   assign start = start_write && !running && !bist_busy && seeds_loaded && signatures_loaded && length >= 10'd4;
-@@ -188,6 +191,7 @@
+   assign start = start_write && !running && !any_pending && !bist_busy && seeds_loaded && signatures_loaded
+@@ -197,6 +200,7 @@
        threshold <= '0;
        watchdog <= 24'd65536;
        hard_limit <= 24'd1048576;
@@ -32,7 +32,7 @@
        for (int j = 0; j < LANES; j++) begin
          lane_core[j*6 +: 6] <= 6'(j);
        end
-@@ -219,6 +223,9 @@
+@@ -228,6 +232,9 @@
        if (test_write && cfg_addr == ADDR_HARD_LIMIT) begin
          hard_limit <= cfg_data;
        end
@@ -42,7 +42,7 @@
        for (int j = 0; j < LANES; j++) begin
          if (test_write && cfg_addr == ADDR_LANE_CORE + 10'(j)) begin
            lane_core[j*6 +: 6] <= cfg_data[5:0];
-@@ -335,7 +342,7 @@
+@@ -339,7 +346,7 @@
        protocol_pending <= '0;
      end else begin
        signature_pending <= mismatch && running;
@@ -51,7 +51,7 @@
        timeout_pending <= (timeout_pending & ~timeout_grant) | (lane_pending & {LANES{expire && !silent}});
        protocol_pending <= (protocol_pending & ~protocol_grant) | protocol_new;
      end
-@@ -483,6 +490,7 @@
+@@ -485,6 +492,7 @@
        ADDR_DROP_COUNT: read_value = 24'(drop_count[0]);
        ADDR_DROP_COUNT + 10'd1: read_value = 24'(drop_count[1]);
        ADDR_DROP_COUNT + 10'd2: read_value = 24'(drop_count[2]);
