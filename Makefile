@@ -8,7 +8,7 @@ THREADS := 8
 RM := build/report_mask
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: signoff-base signoff-report-mask report-mask-sources report-mask-eco report-mask-own-checks ci-report-mask scan-flush reset-x mbist-faults vt-mix all synth floorplan place picture picture-final ir-map cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist bad-inputs bad-inputs-handoff ci ci-function handoff clean FORCE
+.PHONY: report-mask-sources report-mask-check scan-flush reset-x mbist-faults vt-mix all synth floorplan place picture picture-final ir-map cts route final eco signoff macro-libs bumps-check check early model model-test function own-checks reset-x-netlist bad-inputs bad-inputs-handoff ci ci-function handoff clean FORCE
 all: place
 
 # content stamps
@@ -156,18 +156,11 @@ build/eco/bitonto_itc.odb: build/stamps/eco.sum
 	time THREADS=$(THREADS) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null
 	grep -h '^eco:' $(@D)/eco.log
 
-# full sign-off of the base's ECO database and of the report-mask ECO, each
-# followed by the own checks on its netlist, with one verdict line for each
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+# full sign-off of the ECO database, followed by the own checks on its netlist
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-report-mask || status=1; \
-	exit $$status
-
-signoff-base: build/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
+signoff: build/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
 	status=0; own=pass; \
 	signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc -j $(THREADS) $(SIGNOFF_ARGS) | tee build/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks reset-x-netlist DESIGN_DB=build/eco/bitonto_itc.odb || own=fail; \
@@ -175,28 +168,6 @@ signoff-base: build/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
 	verdict=$$(grep -E '^SIGNOFF ' build/signoff.log | tail -n 1 || true); \
 	echo "VERDICT bitonto_itc: $${verdict:-signoff printed no verdict}; own checks: $$own"; \
 	[[ $$status -eq 0 && $$own == pass && $$verdict == "SIGNOFF PASS "* ]]
-
-signoff-report-mask: build/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
-	status=0; own=pass; : > build/signoff_report_mask.log; \
-	$(MAKE) --no-print-directory report-mask-eco || status=1; \
-	if [[ $$status -eq 0 ]]; then \
-	  signoff run signoff/bitonto_itc_report_mask.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee build/signoff_report_mask.log || status=1; \
-	  $(MAKE) --no-print-directory report-mask-own-checks || own=fail; \
-	else \
-	  own=fail; \
-	fi; \
-	verdict=$$(grep -E '^SIGNOFF ' build/signoff_report_mask.log | tail -n 1 || true); \
-	echo "VERDICT bitonto_itc_report_mask: $${verdict:-signoff printed no verdict}; own checks: $$own"; \
-	[[ $$status -eq 0 && $$own == pass && $$verdict == "SIGNOFF PASS "* ]]
-
-# own checks on the ECO netlist and the patched RTL, and its IR map
-report-mask-own-checks: $(RM)/eco/bitonto_itc.odb
-	WORK=$(CURDIR)/$(RM)/scan_flush tests/scan_flush/run.sh $(RM)/eco/bitonto_itc.odb
-	WORK=$(CURDIR)/$(RM)/reset_x RTL=$(CURDIR)/$(RM)/src/rtl tests/reset_x/run.sh
-	WORK=$(CURDIR)/$(RM)/reset_x_netlist RTL=$(CURDIR)/$(RM)/src/rtl tests/reset_x/run.sh $(RM)/eco/bitonto_itc.odb
-	WORK=$(CURDIR)/$(RM)/mbist_faults RTL=$(CURDIR)/$(RM)/src/rtl tests/mbist_faults/run.sh
-	python3 tests/vt_mix.py $(RM)/eco/bitonto_itc.odb
-	python3 tests/ir_map.py build/signoff/bitonto_itc_report_mask/ir 0.63 build/signoff/ir_map_report_mask.png
 
 # IR drop map at 1.25 times the load, from the voltage files of the last sign-off run,
 # whose power runs at the SS corner's 0.63 V
@@ -260,30 +231,23 @@ reset-x-netlist: $(DESIGN_DB)
 bad-inputs: build/place/placed.odb
 	tests/bad_inputs/run.sh
 
-# The function checks, the RTL's own checks and the report-mask ECO's
-# function checks run beside placement once the floorplan has written the
-# bump files that sign-off's configuration reads. The placed design's checks
-# then run side by side, since each has a folder of its own.
+# The function checks and the RTL's own checks run beside placement once the
+# floorplan has written the bump files that sign-off's configuration reads.
+# The placed design's checks then run side by side, since each has a folder
+# of its own.
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-function ci-report-mask reset-x mbist-faults build/place/placed.odb
+	$(MAKE) --no-print-directory -j 3 ci-function reset-x mbist-faults build/place/placed.odb
 	$(MAKE) --no-print-directory -j 5 check bumps-check scan-flush vt-mix reset-x-netlist bad-inputs early
 
 ci-function: build/floorplan/floorplan.odb
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory function
 
-# the patches applied to copies, the patched model's tests, and the ECO
-# configuration's lock, design and bench checks on the patched RTL
-ci-report-mask: build/floorplan/floorplan.odb $(RM)/src/design.json
-	cd $(RM)/src && python3 -m pytest -q tests/model
-	signoff run signoff/bitonto_itc_report_mask.toml --only lock,design,bench -j 4
-
 # hand-off views of the signed-off database
 # Run after make signoff, whose parasitics the views carry. The database is the
 # ECO one where it exists, and the sign-off run must have read exactly it.
-# From release 1.2 that is the report-mask ECO's database where it exists.
-HANDOFF_STAGE ?= $(if $(wildcard $(RM)/eco/bitonto_itc.odb),report_mask/eco,$(if $(wildcard build/eco/bitonto_itc.odb),eco,final))/bitonto_itc
-HANDOFF_SIGNOFF ?= build/signoff/$(if $(findstring report_mask,$(HANDOFF_STAGE)),bitonto_itc_report_mask,bitonto_itc)
+HANDOFF_STAGE ?= $(if $(wildcard build/eco/bitonto_itc.odb),eco,final)/bitonto_itc
+HANDOFF_SIGNOFF ?= build/signoff/bitonto_itc
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_SDCS := $(foreach mode,func shift bist,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF := build/handoff
@@ -331,7 +295,9 @@ $(HANDOFF)/load.log: build/stamps/handoff.sum
 bad-inputs-handoff: $(HANDOFF)/load.log
 	tests/bad_inputs/handoff_sdc.sh
 
-# release 1.2: REPORT_MASK as a functional ECO on the base's final database
+# The report-mask ECO of release 1.2 is outside the build and CI. Its patches
+# still apply to copies of the sources, whose model tests and bench this target
+# runs by hand.
 RM_PATCHES := $(wildcard eco/report_mask/*.patch)
 INPUTS_rm_sources := eco/report_mask/sources.sh $(RM_PATCHES) design.json $(RTL) $(wildcard tests/model/*.py tests/cases/*/*) \
   $(wildcard tb/*.sv) $(wildcard model/*.py)
@@ -341,50 +307,9 @@ report-mask-sources: $(RM)/src/design.json
 $(RM)/src/design.json: build/stamps/rm_sources.sum
 	eco/report_mask/sources.sh $(RM)/src
 
-# the patched RTL, synthesised with the base's settings
-INPUTS_rm_synth := $(RM)/src/design.json $(INPUTS_synth)
-RM_ORFS_WORK := $(CURDIR)/$(RM)/synth/orfs
-RM_ORFS_RESULTS := $(RM_ORFS_WORK)/results/asap7/bitonto_itc/base
-
-build/stamps/rm_synth.sum: $(RM)/src/design.json
-
-$(RM)/synth/bitonto_itc.v: build/stamps/rm_synth.sum
-	rm -rf $(RM_ORFS_WORK)
-	mkdir -p $(RM_ORFS_WORK)
-	time $(MAKE) -C $(FLOW_HOME) --no-print-directory \
-	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(RM_ORFS_WORK) NUM_CORES=$(THREADS) \
-	  VERILOG_FILES="$$(LC_ALL=C ls $(CURDIR)/$(RM)/src/rtl/*.sv | tr '\n' ' ')" \
-	  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*' \
-	  $(RM_ORFS_RESULTS)/1_2_yosys.v 2>&1 | tail -n 40
-	cp $(RM_ORFS_WORK)/reports/asap7/bitonto_itc/base/synth_stat.txt $(RM)/synth/synth_stat.txt
-	cp $(RM_ORFS_RESULTS)/1_2_yosys.v $@
-
-# the base's final netlist, and the logic difference to the patched synthesis
-INPUTS_rm_diff := build/eco/bitonto_itc.odb $(RM)/synth/bitonto_itc.v eco/report_mask/diff.py
-
-build/stamps/rm_diff.sum: build/eco/bitonto_itc.odb $(RM)/synth/bitonto_itc.v
-
-$(RM)/diff.json: build/stamps/rm_diff.sum
-	mkdir -p $(@D)
-	printf 'read_db build/eco/bitonto_itc.odb\nwrite_verilog $(RM)/base.v\n' > $(RM)/base_netlist.tcl
-	$(OPENROAD) -log $(RM)/base_netlist.log $(RM)/base_netlist.tcl > /dev/null
-	time python3 eco/report_mask/diff.py --base $(RM)/base.v --patched $(RM)/synth/bitonto_itc.v \
-	  --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --module sequencer --out $@.new --report $(RM)/diff.txt
-	mv $@.new $@
-
-# the functional ECO on the base's final database
-INPUTS_rm_eco := build/eco/bitonto_itc.odb $(RM)/diff.json eco/report_mask/eco.tcl \
-  constraints/flow.sdc flow/setup.tcl flow/stream.tcl
-
-report-mask-eco: $(RM)/eco/bitonto_itc.odb
-
-build/stamps/rm_eco.sum: build/eco/bitonto_itc.odb $(RM)/diff.json
-
-$(RM)/eco/bitonto_itc.odb: build/stamps/rm_eco.sum
-	mkdir -p $(@D)
-	rm -f $@
-	time THREADS=$(THREADS) $(OPENROAD) -log $(@D)/eco.log eco/report_mask/eco.tcl > /dev/null
-	grep -h '^eco:' $(@D)/eco.log
+report-mask-check: build/floorplan/floorplan.odb $(RM)/src/design.json
+	cd $(RM)/src && python3 -m pytest -q tests/model
+	signoff run signoff/bitonto_itc_report_mask.toml --only lock,design,bench --out $(RM)/signoff_bench -j 4
 
 clean:
 	rm -rf build/*
