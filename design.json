@@ -49,7 +49,11 @@
       "+test=reset",
       "+test=errors",
       "+test=mbist",
-      "+test=order"
+      "+test=order",
+      "+test=expiry_flits",
+      "+test=after_expiry",
+      "+test=two_endings",
+      "+test=stale_decode"
     ]
   },
   "spec": "doc/plan.rst",

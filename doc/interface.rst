@@ -532,9 +532,10 @@ The test ends at the edge at which a counter reaches its limit. STATUS.running
 is cleared and STATUS.aborted set at that edge, and votes in flight, queued
 stimulus and later responses are handled as at an abort. The kind 2 reports,
 and any report that was already waiting, are then sent one per cycle. Until
-the last of them has left, a start is rejected, CONTROL.abort does nothing,
-and a rising edge of ``mbist_start`` starts its BIST run without setting
-STATUS.bist_abort or discarding a report.
+the last of them has left, a start is rejected, including one that takes
+effect at the edge that registers the last report on ``fault_valid``.
+CONTROL.abort then does nothing, and a rising edge of ``mbist_start`` starts
+its BIST run without setting STATUS.bist_abort or discarding a report.
 
 Abort
 ~~~~~

@@ -9,8 +9,10 @@ stimulus, fault reports, disagreement counts and result bits come from the
 case files that the reference model writes (``tests/cases/basic``, ``faults``,
 ``workload`` and ``long``). Every other expectation is derived in the bench
 from the specification. A run is selected with ``+test=NAME``, and the clock
-period is taken from ``+period_ns`` (0.943 when absent). The last line of a
-passing run is ``BENCH PASS``. The first failed check prints ``BENCH FAIL``
+period is taken from ``+period_ns`` (0.943 when absent). Several tests can
+share one run as ``+test=NAME,NAME``, each after the first starting from a
+reset of the block and of the bench. The last line of a passing run is
+``BENCH PASS``. The first failed check prints ``BENCH FAIL``
 with its reason and ends the run through ``$fatal``.
 
 Structure
@@ -21,6 +23,15 @@ the block registered at the rising edge before and drives the inputs that the
 block samples at the next rising edge, so no model races the design. A cycle
 is the clock period that begins at a rising edge, and a flit is said to be in
 cycle c when it is on the port during that cycle.
+
+The four end-of-test runs (``expiry_flits``, ``after_expiry``,
+``two_endings`` and ``stale_decode``) count edges instead. Edge c is the
+rising edge after the falling edge at which the bench's cycle count becomes c.
+An input driven at that falling edge is sampled at edge c, and an output
+registered at edge c is seen in cycle c+1. By the interface, a register write driven in cycle c therefore takes
+effect at edge c+2, a rising edge of ``mbist_start`` driven in cycle c takes
+effect at edge c+1, and a response driven in cycle c is in decode at edge
+c+1.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +78,15 @@ these predictions exact, the bench delivers no response within a few cycles
 of a start, an abort, a timeout, a BIST start or a reset. It also surrounds an
 injected faulty flit with four idle cycles on each side.
 
+The end-of-test runs are the exception. They send a flit in a chosen cycle,
+ahead of all other ingress traffic, and set the expected counts and status
+bits of such a flit themselves. Their short tests have seeds of their own
+(LENGTH 4 or 10, one or two patterns) and signatures of 0. Every response
+they send carries zeros, so the lanes never disagree and every signature
+matches. Because the bench's tasks are inlined by Verilator, the test thread
+of these runs only waits, and passes its requests to the falling-edge
+process, which serves them before it drives the ingress.
+
 Checks
 ------
 
@@ -90,7 +110,9 @@ Checks
        each loading window. The payload must equal the case's stimulus. No
        flit beyond (P+1)L is allowed. Flit n must not leave before slice n-64
        has been completed at the port. No stimulus may leave outside a test,
-       from the third cycle after an abort write, or after a timeout.
+       from the third cycle after an abort write, or after a timeout. In the
+       end-of-test runs no flit may be registered at or after the edge at
+       which the test ends.
    * - status packets
      - Exactly one per accepted read, with kind 3, the read's core and
        address and no other header field. Bits 255:64 are 0 and the value is
@@ -119,8 +141,8 @@ Checks
 Runs
 ----
 
-The eight runs together take about 41,000 cycles, which is under a second of
-Verilator time on the RTL.
+The twelve runs together take about 76,000 cycles, which is about a second
+of Verilator time on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +225,42 @@ Verilator time on the RTL.
        sees a write and a read of one address in consecutive cycles, with
        the completing lane changing from slice to slice.
      - DR2
+   * - expiry_flits
+     - No lane answers. The edge of a WATCHDOG 100 expiry is found from the
+       edge of stimulus flit 0. With WATCHDOG 3 the test then ends while its
+       stimulus still streams, and no flit may be registered at or after
+       the expiry. The same with HARD_LIMIT.
+     - 
+   * - after_expiry
+     - Every lane answers window 0 and lane LANES-1 slice L as well, so the
+       other lanes time out under WATCHDOG 100. In the cycle after the
+       first kind 2 report one of these follows. The lanes timed out answer
+       slice L back to back (each counted as stale, DISAGREE unchanged, and
+       STATUS.running 0 in a read sampled 2 edges after the first report).
+       An abort must change nothing. A rising edge of ``mbist_start`` must
+       set no bist_abort and lose no report. A start must be rejected. The
+       first two are repeated with HARD_LIMIT. Last, a start taking effect
+       at the edge after the last report must be accepted, and its test
+       must end with STATUS.done alone.
+     - 
+   * - two_endings
+     - An abort is swept across the natural end, counted from the sampling
+       edge of the last response. It must leave STATUS.done alone from the
+       end on, and STATUS.aborted alone before it. A rising edge of
+       ``mbist_start`` then takes effect one edge before, at and one edge
+       after the end. The same follows for a HARD_LIMIT 60 expiry with lane
+       0 silent from slice 3, where the expiry alone brings STATUS.hard_timeout
+       and lane 0's kind 2 report, with ``mbist_start`` one edge before and
+       at the expiry.
+     - 
+   * - stale_decode
+     - A response from lane 0's core with a wrong index, and one from a
+       core outside the group, in decode at the edge at which CONTROL.abort
+       or ``mbist_start`` takes effect, at a WATCHDOG 60 expiry and at the
+       natural end. Each must count in STALE_COUNT alone and raise no
+       report. At the expiry and the natural end, one from outside the group
+       in decode one edge earlier must count in OUTSIDE_COUNT.
+     - 
 
 Figures
 -------
@@ -264,6 +322,21 @@ The bench reads these points of the interface specification as follows.
   every earlier flit has been processed.
 - The core outside the group receives the group's stimulus from the router
   and answers it.
+- The interface ties an expiry to the oldest slice's send or the last vote,
+  and a natural end to the last vote, and neither is seen at the ports. The
+  end-of-test runs find the edge of such an ending with an abort swept
+  across it, one short test for each edge. An abort that takes effect
+  before the edge must end the test alone, and one at the edge or later must
+  leave the other ending alone (section Endings at one edge). The sweep goes
+  one edge past the first change, and the edge it finds is then used for
+  ``mbist_start`` and for responses in decode. It assumes that the edge lies
+  a fixed number of edges after stimulus flit 0 plus the limit, or after
+  the last response, from one test to the next.
+- A stimulus flit registered at the edge at which the test ends has left
+  after the end.
+- The kind 2 reports of an expiry leave in consecutive cycles. The last has
+  left once its cycle is over, so a start that takes effect at the next edge
+  must be accepted.
 
 Not checked
 -----------
@@ -276,7 +349,10 @@ Not checked
 - Saturation of the 16-bit drop counters and the 24-bit disagreement
   counters, and slice numbers that wrap at 1024.
 - Scan shift, ``scan_mode`` and ``scan_out``.
-- LANES of 5 and 7. The bench runs at the design's LANES of 9.
+- LANES of 5 and 7. The bench runs at the design's LANES of 9. The
+  end-of-test runs are written for any LANES from 5 up.
+- A start that takes effect at the edge that registers the last kind 2
+  report on ``fault_valid``, which the interface rejects.
 - A CONTROL write that changes the tag bits without a start.
 - Unknown values on outputs, when the bench runs in a two-state simulator.
 
@@ -291,7 +367,9 @@ kit's ICGx1 cell that stays outside the repository::
     obj_dir/Vbitonto_itc_tb +test=workload +period_ns=0.943
 
 Runs start from the project's root, where the case files are found. A run
-with ``+seed=N`` changes the random stalls of the stalls run.
+with ``+seed=N`` changes the random stalls of the stalls run. The report-mask
+patch joins its runs to others (``+test=config,mask`` and
+``+test=faults,mask_reports``), since sign-off allows twelve runs.
 
 The router queues are declared over a power of two of core slots. With the
 ten slots of LANES = 9 (the group and one core outside it), Verilator 5.046

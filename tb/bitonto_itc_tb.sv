@@ -84,6 +84,44 @@ module bitonto_itc_tb;
   localparam int PROGRAM_REGISTERS = 1;
   localparam int PROGRAM_STORES = 2;
 
+  localparam int SHORT_GROUP = 6;
+  localparam int SHORT_SEED_BASE = 40;
+  localparam int SHORT_SIGNATURE_BASE = 90;
+  localparam int NONE = -100000;
+
+  // who answers in a short test
+  localparam int SCENE_SILENT = 0;
+  localparam int SCENE_LAST = 1;
+  localparam int SCENE_LANE_STOP = 2;
+  localparam int SCENE_ALL = 3;
+  localparam int SCENE_REPORTS = 4;
+
+  // wait conditions
+  localparam int UNTIL_CYCLE = 0;
+  localparam int UNTIL_IDLE = 1;
+  localparam int UNTIL_SENT = 2;
+  localparam int UNTIL_VOTES = 3;
+  localparam int UNTIL_REPLY = 4;
+  localparam int UNTIL_REPORT = 5;
+  localparam int UNTIL_BIST_DONE = 6;
+
+  // requests of the end-of-test runs to the falling-edge process
+  localparam int REQ_PROGRAM = 1;
+  localparam int REQ_LIMIT = 2;
+  localparam int REQ_STORES = 3;
+  localparam int REQ_START = 4;
+  localparam int REQ_ANSWER = 5;
+  localparam int REQ_SCHEDULE = 6;
+  localparam int REQ_BIST = 7;
+  localparam int REQ_BIST_OFF = 8;
+  localparam int REQ_READ = 9;
+  localparam int REQ_JUDGE = 10;
+  localparam int REQ_CLOSE = 11;
+  localparam int REQ_AFTER_ACT = 12;
+  localparam int REQ_AFTER_END = 13;
+  localparam int REQ_WRITE = 14;
+  localparam int REQ_FINISH = 15;
+
   typedef struct packed {
     logic [25:0] hdr;
     logic [255:0] data;
@@ -102,6 +140,13 @@ module bitonto_itc_tb;
     logic [25:0] hdr;
     logic [255:0] data;
   } command_t;
+
+  typedef struct packed {
+    logic [25:0] hdr;
+    logic [255:0] data;
+    int due;
+    bit modelled;
+  } timed_t;
 
   // ports
   logic clk = 1'b0;
@@ -274,6 +319,7 @@ module bitonto_itc_tb;
   int reports_seen [$];
   int extra_reports [$];
   int first_timeout_report = -1;
+  int report_cycles [$];
 
   // register and status model
   int reg_group = 0;
@@ -317,6 +363,25 @@ module bitonto_itc_tb;
   int use_signature_base = -1;
   int use_watchdog = WATCHDOG_RESET;
   int use_hard_limit = HARD_LIMIT_RESET;
+
+  // end-of-test runs
+  // Edge c is the rising edge after the falling edge at which cycle becomes c. An input driven in cycle c is
+  // sampled at edge c, and an output registered at edge c is seen in cycle c + 1.
+  timed_t timed_flits [$];
+  int test_end_edge = -1;
+  string test_end_what = "";
+  int short_patterns = 1;
+  bit short_hard = 1'b0;
+  int short_limit = WATCHDOG_RESET;
+  int short_anchor = 0;
+  int short_latest = 0;
+  bit sweep_found = 1'b0;
+  bit sweep_stop = 1'b0;
+  int sweep_offset = 0;
+  int request_op = 0;
+  int request_args [6] = '{default: 0};
+  string request_text = "";
+  int request_result = 0;
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s (cycle %0d, %0.3f ns)", reason, cycle, $realtime);
@@ -696,6 +761,8 @@ module bitonto_itc_tb;
     end
     reports_seen.delete();
     extra_reports.delete();
+    report_cycles.delete();
+    test_end_edge = -1;
     first_timeout_report = -1;
     reports_open = 1'b1;
     grace_left = 0;
@@ -901,6 +968,8 @@ module bitonto_itc_tb;
     logic [25:0] expected;
     flit_t flit;
     n = test_sent;
+    if (test_end_edge >= 0 && cycle > test_end_edge)
+      fail($sformatf("stimulus flit with index %0d left at edge %0d, after the test ended at edge %0d (%s)", noc_tx_hdr[10:1], cycle - 1, test_end_edge, test_end_what));
     if (!test_active) begin
       if (grace_left == 0 || cycle > grace_until) fail($sformatf("stimulus flit with no test running (%s)", describe(noc_tx_hdr)));
       grace_left--;
@@ -969,6 +1038,7 @@ module bitonto_itc_tb;
       if (fault_kind != 2'd1 && (reports_seen[i] >> 8) == (code >> 8)) fail($sformatf("lane reported twice with one kind %s", report_text(code)));
     end
     reports_seen.push_back(code);
+    report_cycles.push_back(cycle);
     if (fault_kind == 2'd2 && first_timeout_report < 0) first_timeout_report = cycle;
   endfunction
 
@@ -1186,6 +1256,7 @@ module bitonto_itc_tb;
 
   function automatic void drive_ingress();
     flit_t flit;
+    timed_t timed;
     logic [25:0] hdr;
     logic [255:0] data;
     bit dropped;
@@ -1198,6 +1269,14 @@ module bitonto_itc_tb;
     noc_rx_valid = 1'b0;
     noc_rx_hdr = noisy ? 26'(random_word()) : '0;
     noc_rx_data = noisy ? random_slice() : '0;
+
+    if (timed_flits.size() != 0 && timed_flits[0].due <= cycle) begin
+      timed = timed_flits.pop_front();
+      if (timed.due != cycle || dropped || !allowed) fail($sformatf("bench: flit due in cycle %0d could not be sent", timed.due));
+      present(timed.hdr, timed.data);
+      if (timed.modelled) model_ingress(timed.hdr, timed.data);
+      return;
+    end
 
     if (flood_reset && dropped) begin
       present_flood();
@@ -1324,6 +1403,7 @@ module bitonto_itc_tb;
     take_egress();
     take_fault();
     if (!rst_n || reset_glitch) on_block_reset();
+    if (request_op != 0) serve_request();
     run_cores();
     drive_ingress();
     drive_egress_stop();
@@ -1534,14 +1614,14 @@ module bitonto_itc_tb;
     st_hard = hard;
   endtask
 
-  task automatic discard_router();
+  function automatic void discard_router();
     for (int s = 0; s < SLOTS; s++) begin
       core_input[s].delete();
       core_output[s].delete();
       next_quiet[s] = 1'b0;
     end
     inject_queue.delete();
-  endtask
+  endfunction
 
   task automatic reset_knobs();
     for (int s = 0; s < SLOTS; s++) begin
@@ -2240,8 +2320,560 @@ module bitonto_itc_tb;
     noisy = 1'b0;
   endtask
 
+  // short tests of the end-of-test runs
+  // They take seeds of their own and signatures of 0, which the all-zero responses sent by the runs meet.
+  // Every call is inlined by Verilator, so the test thread only waits and passes requests, and the falling-edge
+  // process serves them below.
+  function automatic logic [127:0] short_seed(int pattern);
+    return 128'hC3A5_0F96_1E2D_B487_7B3C_95E1_0A6F_D248 ^ 128'(pattern * 32'h9E37_79B9);
+  endfunction
+
+  function automatic void queue_command(command_t command, string what);
+    commands.push_back(command);
+    command_texts.push_back(what);
+    cp_idle = 1'b0;
+    router_idle = 1'b0;
+  endfunction
+
+  function automatic void queue_write(int address, logic [127:0] value);
+    command_t command;
+    command = '0;
+    command.op = OP_WRITE;
+    command.address = address;
+    command.value = value;
+    queue_command(command, "");
+  endfunction
+
+  function automatic int queue_read(int address, int check, string what);
+    command_t command;
+    read_count++;
+    command = '0;
+    command.op = OP_READ;
+    command.address = address;
+    command.check = check;
+    command.id = read_count;
+    queue_command(command, what);
+    return read_count;
+  endfunction
+
+  function automatic void queue_response(int lane, int index, logic [255:0] data);
+    command_t command;
+    command = '0;
+    command.op = OP_RAW;
+    command.hdr = header(KIND_RESPONSE, reg_lane_core[lane], 0, test_tag, index, 0);
+    command.data = data;
+    queue_command(command, "");
+  endfunction
+
+  // zero responses of each scene
+  function automatic void queue_answers(int scene);
+    bit wanted;
+    for (int n = 0; n < test_total; n++)
+      for (int j = 0; j < LANES; j++) begin
+        case (scene)
+          SCENE_LANE_STOP: wanted = n < test_length && (j > 0 || n < 2);
+          SCENE_LAST: wanted = n < test_total - 1 || j < LANES - 1;
+          SCENE_ALL: wanted = 1'b1;
+          default: wanted = n < test_length || (n == test_length && j == LANES - 1);
+        endcase
+        if (wanted) queue_response(j, n, '0);
+      end
+  endfunction
+
+  // reports, registers and counters of an ended test
+  function automatic void queue_close(string what);
+    command_t command;
+    test_active = 1'b0;
+    reports_open = 1'b0;
+    reports_close_cycle = cycle;
+    command = '0;
+    for (int op = OP_REPORTS; op <= OP_COUNTERS; op++) begin
+      command.op = op;
+      queue_command(command, what);
+    end
+  endfunction
+
+  function automatic void store_short();
+    for (int p = 0; p < short_patterns; p++) begin
+      queue_write((SHORT_SEED_BASE + p) % 512, short_seed(p));
+      queue_write(ADDR_SIGNATURE + (SHORT_SIGNATURE_BASE + p) % 256, 0);
+    end
+  endfunction
+
+  // the other limit stays at its reset value
+  function automatic void set_limit(bit hard, int limit);
+    short_hard = hard;
+    short_limit = limit;
+    queue_write(ADDR_WATCHDOG, hard ? WATCHDOG_RESET : limit);
+    queue_write(ADDR_HARD_LIMIT, hard ? limit : HARD_LIMIT_RESET);
+  endfunction
+
+  function automatic void program_short(int length, int patterns);
+    logic [127:0] state;
+    short_patterns = patterns;
+    queue_write(ADDR_GROUP, SHORT_GROUP);
+    queue_write(ADDR_LENGTH, length);
+    queue_write(ADDR_PATTERNS, patterns - 1);
+    queue_write(ADDR_SEED_BASE, SHORT_SEED_BASE);
+    queue_write(ADDR_SIGNATURE_BASE, SHORT_SIGNATURE_BASE);
+    queue_write(ADDR_THRESHOLD, 0);
+    store_short();
+    for (int p = 0; p <= patterns; p++) begin
+      state = short_seed(p);
+      for (int k = 0; k < length; k++) begin
+        test_stimulus[p * length + k] = p < patterns ? phase_shift(state) : '0;
+        state = lfsr_step(state);
+      end
+    end
+    prepared_total = (patterns + 1) * length;
+    freeze_responses = 1'b1;
+  endfunction
+
+  function automatic int outside_core();
+    for (int core = 63; core >= 0; core--) if (lane_of_core(core) < 0) return core;
+    return 0;
+  endfunction
+
+  function automatic logic [25:0] probe_header(int core, int index);
+    return header(KIND_RESPONSE, core, 0, test_tag, index, 0);
+  endfunction
+
+  // requests are served ahead of the ingress, so a flit may be due in the cycle that schedules it
+  function automatic void send_at(int due, logic [25:0] hdr, logic [255:0] data, bit modelled);
+    timed_t timed;
+    int place;
+    if (due < cycle) fail($sformatf("bench: flit for cycle %0d scheduled in cycle %0d", due, cycle));
+    timed.hdr = hdr;
+    timed.data = data;
+    timed.due = due;
+    timed.modelled = modelled;
+    place = timed_flits.size();
+    while (place > 0 && timed_flits[place - 1].due > due) place--;
+    if (place > 0 && timed_flits[place - 1].due == due) fail($sformatf("bench: two flits for cycle %0d", due));
+    timed_flits.insert(place, timed);
+  endfunction
+
+  function automatic void write_at(int due, int address, logic [127:0] value);
+    send_at(due, header(KIND_WRITE, CP_CORE, 0, 0, address, 0), 256'(value), 1'b0);
+  endfunction
+
+  // STATUS after an ending
+  function automatic logic [15:0] ended_status(bit done, bit aborted, bit bist_abort, bit silent, bit hard, bit lane_fail);
+    logic [15:0] value;
+    value = expected_status();
+    value[0] = 1'b0;
+    value[1] = done;
+    value[4] = aborted;
+    value[5] = bist_abort;
+    value[9] = silent;
+    value[11] = lane_fail;
+    value[15] = hard;
+    return value;
+  endfunction
+
+  function automatic void model_ending(bit done, bit aborted, bit bist_abort, bit silent, bit hard);
+    test_active = 1'b0;
+    st_done = done;
+    st_aborted = aborted;
+    st_bist_abort = bist_abort;
+    st_silent = silent;
+    st_hard = hard;
+  endfunction
+
+  // lanes owing the oldest slice
+  function automatic void expect_lane_timeouts();
+    int owing;
+    owing = 0;
+    for (int j = 0; j < LANES; j++) if (lane_next[j] == votes) owing++;
+    if (owing == LANES) fail("bench: every lane owes the oldest slice");
+    for (int j = 0; j < LANES; j++)
+      if (lane_next[j] == votes) extra_reports.push_back(report_code(2, reg_lane_core[j], pattern_of(votes)));
+  endfunction
+
+  function automatic void check_one_per_cycle(string what);
+    for (int i = 1; i < report_cycles.size(); i++)
+      if (report_cycles[i] != report_cycles[i - 1] + 1)
+        fail($sformatf("%s: fault reports in cycles %0d and %0d, expected one per cycle", what, report_cycles[i - 1], report_cycles[i]));
+  endfunction
+
+  // a ternary of string literals would pad the shorter one
+  function automatic string limit_name(bit hard);
+    if (hard) return "HARD_LIMIT";
+    return "WATCHDOG";
+  endfunction
+
+  function automatic string scene_text(int scene);
+    case (scene)
+      SCENE_SILENT: return $sformatf("%s %0d with no lane answering", limit_name(short_hard), short_limit);
+      SCENE_LAST: return "the last response";
+      default: return $sformatf("%s %0d with lane 0 silent from slice 3", limit_name(short_hard), short_limit);
+    endcase
+  endfunction
+
+  // The anchor is the edge of stimulus flit 0 when nobody answers, otherwise the sampling edge of the last
+  // response, sent here: lane LANES-1 for the last slice, or lane 0 for slice 2. The other edges are given from
+  // it, NONE where absent.
+  function automatic void schedule_short(int scene, int end_at, int abort_at, int probe_at, int probe_core);
+    short_anchor = scene == SCENE_SILENT ? stim_cycle[0] - 1 : cycle + 4;
+    if (scene != SCENE_SILENT)
+      send_at(short_anchor, probe_header(reg_lane_core[scene == SCENE_LAST ? LANES - 1 : 0], scene == SCENE_LAST ? test_total - 1 : 2), '0, 1'b1);
+    short_latest = short_anchor;
+    if (end_at != NONE) begin
+      test_end_edge = short_anchor + end_at;
+      test_end_what = scene_text(scene);
+      for (int n = 0; n < test_sent; n++)
+        if (stim_cycle[n] > test_end_edge)
+          fail($sformatf("stimulus flit %0d left at edge %0d, after the test ended at edge %0d (%s)", n, stim_cycle[n] - 1, test_end_edge, test_end_what));
+      if (test_end_edge > short_latest) short_latest = test_end_edge;
+    end
+    if (abort_at != NONE) begin
+      write_at(short_anchor + abort_at - 2, ADDR_CONTROL, 2);
+      if (short_anchor + abort_at > short_latest) short_latest = short_anchor + abort_at;
+    end
+    if (probe_at != NONE) begin
+      send_at(short_anchor + probe_at - 1, probe_header(probe_core, 5), '0, 1'b0);
+      if (short_anchor + probe_at > short_latest) short_latest = short_anchor + probe_at;
+    end
+  endfunction
+
+  // The interface ties an expiry to the oldest slice's send or the last vote, and a natural end to the last
+  // vote, none of which is seen at the ports, so the edge of such an ending is found with an abort swept
+  // across it. An abort that takes effect before the edge ends the test alone, and one at the edge or later
+  // leaves the other ending alone. The sweep stops one edge past the first such outcome.
+  function automatic void judge_sweep(int scene, bit first, int abort_at, logic [15:0] status);
+    logic [15:0] by_abort;
+    logic [15:0] by_ending;
+    bit ended;
+    string what;
+    what = $sformatf("%s and an abort %0d edges from it", scene_text(scene), abort_at);
+    by_abort = ended_status(0, 1, 0, 0, 0, 0);
+    by_ending = ended_status(scene == SCENE_LAST, scene != SCENE_LAST, 0, scene == SCENE_SILENT, scene != SCENE_LAST && short_hard,
+                             scene == SCENE_LANE_STOP);
+    if (status === by_ending) ended = 1'b1;
+    else if (status === by_abort) ended = 1'b0;
+    else if (scene == SCENE_LAST) fail($sformatf("%s: STATUS 0x%04h, expected 0x%04h (abort alone) or 0x%04h (natural end alone)", what, status, by_abort, by_ending));
+    else fail($sformatf("%s: STATUS 0x%04h, expected 0x%04h (abort alone) or 0x%04h (expiry alone)", what, status, by_abort, by_ending));
+    if (ended && first) fail($sformatf("%s: the test ended before the abort, too soon for the sweep", what));
+    if (!ended && sweep_found) fail($sformatf("%s: the abort ended the test one edge after the other ending", what));
+    if (ended && scene == SCENE_LANE_STOP) expect_lane_timeouts();
+    model_ending(ended && scene == SCENE_LAST, !ended || scene != SCENE_LAST, 0, ended && scene == SCENE_SILENT,
+                 ended && short_hard && scene != SCENE_LAST);
+    queue_close(what);
+    if (sweep_found) begin
+      sweep_stop = 1'b1;
+      $display("%s: ends %0d edges from it", scene_text(scene), sweep_offset);
+    end else if (ended) begin
+      sweep_found = 1'b1;
+      sweep_offset = abort_at;
+    end
+  endfunction
+
+  function automatic string after_text(int variant);
+    string what;
+    case (variant)
+      0, 1: what = "responses after the expiry";
+      2, 3: what = "abort after the expiry";
+      4: what = "BIST start after the expiry";
+      5: what = "start while the timeout reports leave";
+      default: what = "start one edge after the last timeout report";
+    endcase
+    return $sformatf("%s of %s 100", what, limit_name(variant == 1 || variant == 3));
+  endfunction
+
+  // actions in the cycle after the first kind 2 report
+  // The last report is sent at edge seen + LANES - 3.
+  function automatic void after_act(int variant, int seen);
+    if (cycle != seen + 1) fail($sformatf("bench: %s: scheduled in cycle %0d, due in %0d", after_text(variant), cycle, seen + 1));
+    expect_lane_timeouts();
+    model_ending(0, 1, 0, 0, short_hard);
+    st_lane_fail = 1'b1;
+    case (variant)
+      0, 1: begin
+        void'(queue_read(ADDR_STATUS, CHECK_MODEL, {after_text(variant), ", STATUS read 2 edges after the first report"}));
+        for (int j = 0; j < LANES - 1; j++) send_at(seen + 2 + j, probe_header(reg_lane_core[j], test_length), '1, 1'b1);
+      end
+      2, 3: write_at(seen + 1, ADDR_CONTROL, 2);
+      4: mbist_level = 1'b1;
+      5: begin
+        write_at(seen + 1, ADDR_CONTROL, 1 | (1 << 2));
+        st_start_rejected = 1'b1;
+      end
+      default: write_at(seen + LANES - 4, ADDR_CONTROL, 1 | (2 << 2));
+    endcase
+  endfunction
+
+  // reports checked, and the new test of the last variant started
+  function automatic void after_end(int variant);
+    string what;
+    what = after_text(variant);
+    check_one_per_cycle(what);
+    if (variant == 6) begin
+      if (report_cycles.size() != LANES - 1)
+        fail($sformatf("%s: %0d timeout reports by cycle %0d, expected %0d", what, report_cycles.size(), cycle, LANES - 1));
+      what = $sformatf("%s, STATUS of the test started at edge %0d, the last report sent at edge %0d", what, cycle, report_cycles[LANES - 2] - 1);
+      compare_reports(1'b0, what);
+      discard_router();
+      activate_test(2);
+      void'(queue_read(ADDR_STATUS, CHECK_MODEL, what));
+    end
+  endfunction
+
+  function automatic void serve_request();
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    a = request_args[0];
+    b = request_args[1];
+    c = request_args[2];
+    d = request_args[3];
+    e = request_args[4];
+    case (request_op)
+      REQ_PROGRAM: program_short(a, b);
+      REQ_LIMIT: set_limit(a, b);
+      REQ_STORES: store_short();
+      REQ_START: begin
+        discard_router();
+        queue_write(ADDR_CONTROL, 1 | (a << 2));
+      end
+      REQ_ANSWER: queue_answers(a);
+      REQ_SCHEDULE: schedule_short(a, b, c, d, e);
+      REQ_BIST: begin
+        // the model leaves the BIST start to the run, so it must not abort the test itself
+        if (cycle != a) fail($sformatf("bench: mbist_start due in cycle %0d raised in cycle %0d", a, cycle));
+        if (test_sent != test_total) fail("bench: stimulus still leaving at the BIST start");
+        test_active = 1'b0;
+        mbist_level = 1'b1;
+      end
+      REQ_BIST_OFF: begin
+        mbist_level = 1'b0;
+        if (bist_start_cycle != a) fail($sformatf("bench: BIST run started in cycle %0d, due in %0d", bist_start_cycle, a));
+      end
+      REQ_READ: request_result = queue_read(a, b, request_text);
+      REQ_JUDGE: judge_sweep(a, b, c, d);
+      REQ_CLOSE: begin
+        if (request_args[5]) expect_lane_timeouts();
+        model_ending(a, b, c, d, e);
+        queue_close(request_text);
+      end
+      REQ_AFTER_ACT: after_act(a, b);
+      REQ_AFTER_END: after_end(a);
+      REQ_WRITE: queue_write(a, b);
+      default: begin
+        discard_router();
+        freeze_responses = 1'b0;
+      end
+    endcase
+    request_op = 0;
+  endfunction
+
+  task automatic ask(int op, int a = 0, int b = 0, int c = 0, int d = 0, int e = 0, int f = 0);
+    request_args = '{a, b, c, d, e, f};
+    request_op = op;
+    while (request_op != 0) @(posedge clk);
+  endtask
+
+  function automatic bit reached(int kind, int value);
+    case (kind)
+      UNTIL_CYCLE: return cycle >= value;
+      UNTIL_IDLE: return cp_idle;
+      UNTIL_SENT: return test_sent >= value;
+      UNTIL_VOTES: return votes >= value;
+      UNTIL_REPLY: return reply_id == value;
+      UNTIL_REPORT: return first_timeout_report >= 0;
+      default: return bist_state == BIST_DONE;
+    endcase
+  endfunction
+
+  // returns at the rising edge after the falling edge at which the condition was met
+  task automatic hold(int kind, int value, string what);
+    deadline = cycle + (kind == UNTIL_CYCLE ? value - cycle : 0) + 2 * BIST_EDGES;
+    phase = what;
+    while (!reached(kind, value)) @(posedge clk);
+    deadline = 0;
+  endtask
+
+  // one short test, STATUS read at its end
+  task automatic trial(int scene, int tag, int end_at, int abort_at, int bist_at, int probe_at, int probe_core,
+                       output logic [15:0] status);
+    ask(REQ_START, tag);
+    hold(UNTIL_IDLE, 0, "starting a short test");
+    if (!test_active) fail("bench: start of a short test not modelled");
+    hold(UNTIL_SENT, scene == SCENE_SILENT ? 1 : scene == SCENE_LAST ? test_total : test_length, "waiting for stimulus");
+    if (scene != SCENE_SILENT) begin
+      ask(REQ_ANSWER, scene);
+      hold(UNTIL_IDLE, 0, "answering");
+    end
+    ask(REQ_SCHEDULE, scene, end_at, abort_at, probe_at, probe_core);
+    if (bist_at != NONE) begin
+      hold(UNTIL_CYCLE, short_anchor + bist_at - 2, "waiting to raise mbist_start");
+      ask(REQ_BIST, short_anchor + bist_at - 1);
+      hold(UNTIL_BIST_DONE, 0, "waiting for mbist_done");
+      ask(REQ_BIST_OFF, short_anchor + bist_at - 1);
+    end
+    hold(UNTIL_CYCLE, short_latest + 24, "waiting for the end of a short test");
+    ask(REQ_READ, ADDR_STATUS, CHECK_NONE);
+    hold(UNTIL_REPLY, request_result, "reading STATUS");
+    status = reply_value[15:0];
+  endtask
+
+  // the edge of an expiry or natural end from the scene's anchor
+  task automatic locate(int scene, int first, int last, output int offset);
+    logic [15:0] status;
+    int base;
+    base = scene == SCENE_LAST ? 0 : short_limit;
+    sweep_found = 1'b0;
+    sweep_stop = 1'b0;
+    for (int step = first; step <= last && !sweep_stop; step++) begin
+      trial(scene, step & 3, NONE, base + step, NONE, NONE, 0, status);
+      ask(REQ_JUDGE, scene, step == first, base + step, status);
+      hold(UNTIL_IDLE, 0, "closing a short test");
+    end
+    if (!sweep_found) fail($sformatf("%s: no ending within %0d edges of it", scene_text(scene), base + last));
+    offset = sweep_offset;
+  endtask
+
+  task automatic run_expiry_flits();
+    logic [15:0] status;
+    int offset;
+    ask(REQ_PROGRAM, 10, 2);
+    for (int hard = 0; hard < 2; hard++) begin
+      ask(REQ_LIMIT, hard, 100);
+      locate(SCENE_SILENT, -3, 8, offset);
+
+      // a limit of 3 ends the test while stimulus still streams
+      ask(REQ_LIMIT, hard, 3);
+      trial(SCENE_SILENT, hard + 1, offset - 97, NONE, NONE, NONE, 0, status);
+      request_text = scene_text(SCENE_SILENT);
+      $display("%s: %0d stimulus flits before the expiry", request_text, test_sent);
+      if (test_sent >= test_total) fail({"bench: ", request_text, ": every stimulus flit left before the expiry"});
+      ask(REQ_CLOSE, 0, 1, 0, 1, hard);
+      hold(UNTIL_IDLE, 0, request_text);
+    end
+    ask(REQ_FINISH);
+  endtask
+
+  task automatic run_after_expiry();
+    int seen;
+    ask(REQ_PROGRAM, 4, 1);
+    for (int variant = 0; variant < 7; variant++) begin
+      ask(REQ_LIMIT, variant == 1 || variant == 3, 100);
+      ask(REQ_START, variant % 4);
+      hold(UNTIL_IDLE, 0, "starting a short test");
+      if (!test_active) fail("bench: start of a short test not modelled");
+      hold(UNTIL_SENT, test_length + 1, "waiting for stimulus");
+      ask(REQ_ANSWER, SCENE_REPORTS);
+      hold(UNTIL_IDLE, 0, "answering");
+      hold(UNTIL_REPORT, 0, "waiting for the first timeout report");
+      seen = first_timeout_report;
+      ask(REQ_AFTER_ACT, variant, seen);
+      if (variant == 4) begin
+        hold(UNTIL_BIST_DONE, 0, "waiting for mbist_done");
+        ask(REQ_BIST_OFF, seen + 1);
+      end
+      hold(UNTIL_CYCLE, variant == 6 ? seen + LANES - 3 : seen + LANES + 24, "waiting for the timeout reports");
+      ask(REQ_AFTER_END, variant);
+      if (variant == 6) begin
+        hold(UNTIL_SENT, test_total, "waiting for stimulus");
+        ask(REQ_ANSWER, SCENE_ALL);
+        hold(UNTIL_VOTES, test_total, "waiting for the last slice");
+        for (int polls = 0; polls == 0 || reply_value[0]; polls++) begin
+          if (polls > 20) fail({after_text(variant), ": the new test did not end"});
+          ask(REQ_READ, ADDR_STATUS, CHECK_NONE);
+          hold(UNTIL_REPLY, request_result, "waiting for the end of the new test");
+        end
+      end
+      request_text = variant == 6 ? {after_text(variant), ", the new test"} : after_text(variant);
+      ask(REQ_CLOSE, variant == 6, variant != 6, 0, 0, variant != 6 && short_hard);
+      if (variant == 4) ask(REQ_STORES);
+      if (variant == 5) ask(REQ_WRITE, ADDR_STATUS, 16'h0040);
+      hold(UNTIL_IDLE, 0, request_text);
+    end
+    ask(REQ_FINISH);
+  endtask
+
+  task automatic run_two_endings();
+    logic [15:0] status;
+    int scene;
+    int offset;
+    ask(REQ_PROGRAM, 4, 1);
+
+    // last vote, then hard limit, against CONTROL.abort and then mbist_start
+    for (int part = 0; part < 2; part++) begin
+      scene = part ? SCENE_LANE_STOP : SCENE_LAST;
+      ask(REQ_LIMIT, part, part ? 60 : WATCHDOG_RESET);
+      locate(scene, part ? -1 : 3, part ? 20 : 40, offset);
+      for (int step = -1; step <= 1 - part; step++) begin
+        trial(scene, step + 2, NONE, NONE, offset + step, NONE, 0, status);
+        request_text = $sformatf("%s and mbist_start taking effect %0d edges from it", scene_text(scene), offset + step);
+        ask(REQ_CLOSE, step >= 0 && part == 0, step < 0 || part == 1, step < 0, 0, step >= 0 && part == 1, step >= 0 && part == 1);
+        ask(REQ_STORES);
+        hold(UNTIL_IDLE, 0, request_text);
+      end
+    end
+    ask(REQ_FINISH);
+  endtask
+
+  // a response in decode at the edge at which a test ends, from a lane's core with a wrong index or from a
+  // core outside the group
+  task automatic run_stale_decode();
+    logic [15:0] status;
+    int scene;
+    int offset;
+    int core;
+    ask(REQ_PROGRAM, 4, 1);
+
+    ask(REQ_LIMIT, 0, WATCHDOG_RESET);
+    for (int variant = 0; variant < 4; variant++) begin
+      core = variant % 2 ? outside_core() : reg_lane_core[0];
+      trial(SCENE_SILENT, variant, 30, variant < 2 ? 30 : NONE, variant < 2 ? NONE : 30, 30, core, status);
+      if (variant < 2) request_text = $sformatf("response from core %0d in decode as CONTROL.abort takes effect", core);
+      else request_text = $sformatf("response from core %0d in decode as mbist_start takes effect", core);
+      expected_stale++;
+      ask(REQ_CLOSE, 0, 1, variant >= 2, 0, 0);
+      if (variant >= 2) ask(REQ_STORES);
+      hold(UNTIL_IDLE, 0, request_text);
+    end
+
+    // in decode at a watchdog expiry and at the natural end, and one edge before each from outside the group
+    for (int part = 0; part < 2; part++) begin
+      scene = part ? SCENE_LAST : SCENE_SILENT;
+      ask(REQ_LIMIT, 0, part ? WATCHDOG_RESET : 60);
+      locate(scene, part ? 3 : -3, part ? 40 : 8, offset);
+      for (int variant = 0; variant < 3; variant++) begin
+        core = variant == 0 ? reg_lane_core[0] : outside_core();
+        trial(scene, variant, offset, NONE, NONE, offset - variant / 2, core, status);
+        request_text = $sformatf("%s, response from core %0d in decode %0d edges before the test ends", scene_text(scene), core, variant / 2);
+        if (variant < 2) expected_stale++;
+        else expected_outside++;
+        ask(REQ_CLOSE, part, !part, 0, !part, 0);
+        hold(UNTIL_IDLE, 0, request_text);
+      end
+    end
+    ask(REQ_FINISH);
+  endtask
+
+  // the block and the bench back to their state after reset, between the tests of one run
+  task automatic restart();
+    wait_cp();
+    reset_knobs();
+    discard_router();
+    noisy = 1'b0;
+    use_seed_base = -1;
+    use_signature_base = -1;
+    use_watchdog = WATCHDOG_RESET;
+    use_hard_limit = HARD_LIMIT_RESET;
+    core_queue_limit = 4096;
+    mbist_level = 1'b0;
+    assert_reset(4, 1'b0);
+    wait_reset_done();
+  endtask
+
   initial begin : main
     int seed;
+    int from;
+    string tests [$];
     for (int s = 0; s < SLOTS; s++) begin
       core_input[s].delete();
       core_output[s].delete();
@@ -2251,6 +2883,14 @@ module bitonto_itc_tb;
     if (!$value$plusargs("test=%s", test_name)) fail("no +test= given");
     for (int id = 0; id < CASES; id++) load_case(id, case_name(id));
 
+    // one test, or several separated by commas, each after a reset
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+
     // power-up reset
     repeat (6) @(posedge clk);
     #(0.3 * period_ns);
@@ -2258,20 +2898,27 @@ module bitonto_itc_tb;
     wait_reset_done();
     expect_reg(ADDR_LANE_COUNT, LANES, "LANE_COUNT against the bench");
 
-    case (test_name)
-      "workload": run_workload();
-      "faults": run_faults();
-      "stalls": run_stalls();
-      "config": run_config();
-      "reset": run_reset();
-      "errors": run_errors();
-      "mbist": run_mbist();
-      "order": run_order();
-      default: fail({"unknown test ", test_name});
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) restart();
+      case (tests[i])
+        "workload": run_workload();
+        "faults": run_faults();
+        "stalls": run_stalls();
+        "config": run_config();
+        "reset": run_reset();
+        "errors": run_errors();
+        "mbist": run_mbist();
+        "order": run_order();
+        "expiry_flits": run_expiry_flits();
+        "after_expiry": run_after_expiry();
+        "two_endings": run_two_endings();
+        "stale_decode": run_stale_decode();
+        default: fail({"unknown test ", tests[i]});
+      endcase
 
-    wait_router_idle();
-    if (test_active) fail("bench: a test is still running at the end of the run");
+      wait_router_idle();
+      if (test_active) fail("bench: a test is still running at the end of the run");
+    end
     $display("BENCH PASS");
     $finish;
   end

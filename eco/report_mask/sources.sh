@@ -28,7 +28,7 @@ dest = sys.argv[1]
 design = json.load(open("design.json"))
 design["files"] = [f"{dest}/{name}" for name in design["files"]]
 design["bench"]["files"] = [f"{dest}/{name}" for name in design["bench"]["files"]]
-design["bench"]["plusargs"] += ["+test=mask", "+test=mask_reports"]
+design["bench"]["plusargs"] = [{"+test=config": "+test=config,mask", "+test=faults": "+test=faults,mask_reports"}.get(run, run) for run in design["bench"]["plusargs"]]
 design["model"] = f"{dest}/{design['model']}"
 json.dump(design, open(f"{dest}/design.json", "w"), indent=2)
 PY
