@@ -397,13 +397,15 @@ Functional ECO of release 1.2
 -----------------------------
 
 Release 1.2 adds REPORT_MASK to the sequencer (doc/interface.rst) as an ECO
-on the base's final database, after its threshold-voltage ECO, so that the
-base's placement, clock tree, grid and pins stay as they are. The released
-RTL, bench, model and flow scripts are not changed. ``eco/report_mask/``
-holds the patches to the RTL, the bench and the model, which
-``eco/report_mask/sources.sh`` applies to copies under
-``build/report_mask/src``, and the scripts of the ECO stage. make
-synthesises the patched RTL with the base's ``flow/config.mk`` and
+on release 1.1's final database, after its threshold-voltage ECO, so that
+the base's placement, clock tree, grid and pins stay as they are. The ECO
+is not part of the build or CI. Its stage and sign-off run at commit
+6c21a8c, whose Makefile has their targets, on release 1.1's database.
+``eco/report_mask/`` holds the patches to the RTL, the bench and the model,
+which ``eco/report_mask/sources.sh`` applies to copies under
+``build/report_mask/src``, and the scripts of the ECO stage. The patches
+apply to the current sources too (``make report-mask-check``). The patched
+RTL is synthesised with the base's ``flow/config.mk`` and
 ``DONT_USE_CELLS``, the sources alone replaced.
 
 The logic difference is found by ``eco/report_mask/diff.py``. It simulates
