@@ -270,6 +270,19 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - ECO: 207 router violations
      - 9,120 (base)
      - r23_report_mask.rst
+   * - r24
+     - 9
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty folder at
+       7551e69 (sign-off at d06e1cd), RTL with the repaired test endings:
+       SIGNOFF FAIL, 25 passed, setup and clock slew failed; own checks
+       pass; drop VDD 1.29%, VSS 1.30%, power 77.03 mW
+     - -5.6 (sign-off, ECO database)
+     - -6.0
+     - +3.08 at FF
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 9,241
+     - r24_test_endings.rst
 
 ``signoff.csv`` holds the main figures of the last full sign-off run that
 passed (runs r22 and r23, whose base figures are equal), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is

@@ -14,62 +14,64 @@ with LANES + 3 SRAM macros. The RTL is SystemVerilog, synthesis is
 OpenROAD-flow-scripts, and the floorplan, pins, power grid, scan and
 placement are the project's own OpenROAD stages.
 
-![routed layout, final database of run r22](runs/r22_routed.png)
+![routed layout, final database of run r24](runs/r24_routed.png)
 
-## Release 1.2 in progress
+## State of the block
 
-Release 1.2 adds the test register REPORT_MASK (0x30F, doc/interface.rst)
-as a functional ECO on release 1.1's routed database, with the RTL, bench
-and model changes as patches in `eco/report_mask/`. It is **not signed
-off**. In run r23 (runs/r23_report_mask.rst) the base, built from an empty
-folder with the threshold-voltage ECO's path-search guards, gave SIGNOFF
-PASS with a final database equal to run r22's byte for byte. The ECO stage
-added 419 cells (9 scan flops, 410 gates, no base cell moved or removed
-apart from 1,743 fillers under new cells) and passed sign-off's
-equivalence and frozen checks at global route, but its detailed route of
-831 nets was stopped with 207 violations on M1 and M2 (cause not found), so there is no ECO
-database and no ECO sign-off or hand-off. The row stands in
-signoff/pending. The patched bench passes on the patched RTL (10 runs,
-lines 99.06%, branches 98.27%, mutants 30 of 30 and 20 of 20).
+The RTL after release 1.1 ends every test once, at the edge of its abort,
+BIST start, watchdog or hard-limit expiry or natural end (doc/interface.rst,
+sections Watchdog, Abort and Endings at one edge). That repair was laid out
+again from synthesis in run r24 (runs/r24_test_endings.rst). The block is
+**not signed off**: the first sign-off of run r24 failed two checks, a
+setup miss of 5.6 ps at SS on a scan input path after the ECO stage's clock
+swaps, and 118 ps of clock slew at TT on one register that the tree builder
+left on a trunk net. Both stand in signoff/pending with their figures. The
+ECO stage of commit 89d55d2 repairs them, and its sign-off had not ended
+when this was written.
 
-| ECO figure (run r23) | value |
-| --- | --- |
-| new and changed registers | 9 new, 19 changed (`threshold_pending`, `reply_data[8:0]`, `flags[7]`) |
-| cells added, removed, resized, moved | 419, 0, 0, 0 (fillers aside) |
-| nets rerouted | 831 (sign-off's frozen check: 412 at global route) |
-| scan chains | 572 to 576 flops, ends unchanged |
-| worst setup on the global-route estimate | +8.1 ps (`u_seed_store/read_address[5]`) |
-| ECO stage | 16 min to the first routing iteration, then 11 iterations in 1 h 22 min, stopped at 207 violations, peak 39.0 GB |
+Release 1.2, the test register REPORT_MASK (0x30F) as a functional ECO, is
+**not done**. Its ECO on release 1.1's routed database did not finish
+detailed routing in run r23 (207 violations on M1 and M2 after eleven
+iterations, runs/r23_report_mask.rst), so it was never signed off. Its files
+stay in the tree outside the build and CI: the RTL, bench and model patches
+and their copy script in `eco/report_mask/`, the logic difference
+(`eco/report_mask/diff.py`), the ECO stage (`eco/report_mask/eco.tcl`) and
+its sign-off configuration (`signoff/bitonto_itc_report_mask.toml`). The
+difference, ECO stage and sign-off run at commit 6c21a8c
+(`make signoff-report-mask` there, on release 1.1's database). The patches
+apply to the current sources, and `make report-mask-check` runs the patched
+model tests and bench on copies.
 
 ## Targets and results
 
 Each figure names the run that made it (runs/) and the commit of its files.
-Release 1.1 is commit c41e269 (doc/release_1.1.rst). Run r22, one
-`make signoff SIGNOFF_ARGS=--record` from an empty build folder in a fresh
-clone of it, ended SIGNOFF PASS with every own check passing and wrote
-runs/signoff.csv. Every figure below is from that run unless the row says
-otherwise.
+Run r24 is one `make signoff SIGNOFF_ARGS=--record` from an empty build
+folder in a fresh clone of commit 7551e69, whose sign-off step read commit
+d06e1cd (only the bench and documents differ). Every figure below is from
+its first sign-off (SIGNOFF FAIL, 25 passed, failed slack and clocks, own
+checks passing) unless the row says otherwise. Release 1.1 (commit c41e269,
+run r22) was signed off with the RTL before the repair.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | setup WNS +31.9 ps at SS (`noc_rx_data[179]`); hold WNS +3.23 ps at FF, +10.4 ps at TT, +13.2 ps at SS | r22, c41e269 |
-| clock, shift | 10 ns | setup +2,409.0 ps at SS, hold +3.23 ps at FF | r22, c41e269 |
-| clock port skew | at most 47.15 ps | 39.1 ps at SS, none of 612 port registers over | r22, c41e269 |
-| clock slew | 60 ps | 49.6 ps at TT | r22, c41e269 |
-| placed setup, 5% of the period | at least -47 ps at SS | +77.4 ps in func and bist, TNS 0 (ideal clocks), from the place stage's timing reports on run r21's placed database, which run r22 rebuilt byte for byte | r21, r22 |
-| NoC port budget | 613 ps in and out | inputs: setup +31.9 ps at SS (`noc_rx_data[179]`), hold +10.2 ps at FF; outputs: setup +117.2 ps at SS, hold +41.6 ps at FF (`probes/port_slack/ports.tcl` on the hand-off netlist, SPEF and func SDC) | r22, c41e269 |
-| fault sideband budget | 425 ps out | setup +331.4 ps at SS (`fault_valid`), hold +44.9 ps at FF, same method | r22, c41e269 |
-| sustained vote rate | one slice every LANES cycles | 9 cycles a slice (LANES 9) | r22 bench |
-| backlog drain | one slice a cycle | 1 cycle a slice | r22 bench |
-| power, drain window at SS | not bounded | 76.5 mW, of which the macros 35.8 mW (stated estimates 31.5 mW); an estimate | r22, c41e269 |
-| static IR drop | 2.4% per rail at the peak, 3% at 1.25 times | VDD 1.24%, VSS 1.29% (sign-off); own map 1.547% and 1.617% at 1.25 times | r22, c41e269 |
-| slew | Liberty's 320 ps | worst 280.3 ps at SS, no pin over | r22, c41e269 |
-| outline | die at most 57,000 um2 | 188.032 x 300.851 um, 56,570 um2 | r22, c41e269 |
-| DRC, LVS, routing | clean | drc, lvs and routing pass (0 router violations); sign-off's deck ran on 118 of the die's 589 windows | r22, c41e269 |
-| SLVT share | at most 35% of cells | 16.0% of 62,603 cells | r22, c41e269 |
-| utilization | 48% at the floorplan | 47.8% (cells and macros over the core) | r22, c41e269 |
-| cells | about 52,000 | 57,839 at synthesis at LANES 9 (11.2% over) | r22, c41e269 |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | all pass; lines 99.06%, branches 98.25%, mutants 30 of 30 and 20 of 20; gatesim 16 of 16 on the synthesis and ECO netlists | r22, c41e269 |
+| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | **setup WNS -5.6 ps at SS** (`scan_in[10]` to `u_ingress/cfg_data[98]` SI, 3 endpoints); hold WNS +3.08 ps at FF, +6.1 ps at TT, +10.8 ps at SS | r24 |
+| clock, shift | 10 ns | setup +2,297.4 ps at SS, hold +3.08 ps at FF | r24 |
+| clock port skew | at most 47.15 ps | 43.8 ps at FF, 38.4 ps at SS, none of 612 port registers over | r24 |
+| clock slew | 60 ps | **118.2 ps at TT** on `u_seed_store/bank[1].u_sram/request_addr[7]`, 1 of 9,166 register clock pins over | r24 |
+| placed setup, 5% of the period | at least -47 ps at SS | not measured in run r24 (`make signoff` writes no place-stage timing report); +77.4 ps on the RTL before the repair | r21, r22 |
+| NoC port budget | 613 ps in and out | not measured in run r24 (the port probe was not run); release 1.1: inputs +31.9 ps setup at SS, +10.2 ps hold at FF, outputs +117.2 ps and +41.6 ps | r22, c41e269 |
+| fault sideband budget | 425 ps out | not measured in run r24; release 1.1: +331.4 ps setup at SS, +44.9 ps hold at FF | r22, c41e269 |
+| sustained vote rate | one slice every LANES cycles | 9 cycles a slice (LANES 9) | r24 bench |
+| backlog drain | one slice a cycle | 1 cycle a slice | r24 bench |
+| power, drain window at SS | not bounded | 77.0 mW, of which the macros 35.9 mW (stated estimates 31.5 mW); an estimate | r24 |
+| static IR drop | 2.4% per rail at the peak, 3% at 1.25 times | VDD 1.29%, VSS 1.30% (sign-off); own map 1.615% and 1.621% at 1.25 times | r24 |
+| slew | Liberty's 320 ps | worst 317.3 ps at FF, no pin over | r24 |
+| outline | die at most 57,000 um2 | 188.464 x 301.542 um, 56,830 um2 | r24 |
+| DRC, LVS, routing | clean | drc, lvs and routing pass (0 router violations); sign-off's deck ran on 118 of the die's 589 windows | r24 |
+| SLVT share | at most 35% of cells | 17.3% of 63,690 cells | r24 |
+| utilization | 48% at the floorplan | 49.4% of the core after routing (cells and macros) | r24 |
+| cells | about 52,000 | 58,609 at synthesis at LANES 9 (12.7% over) | r24 |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | all 12 runs pass; lines 99.05%, branches 98.25%, mutants 30 of 30 and 20 of 20; gatesim 24 of 24 on the synthesis and ECO netlists | r24 |
 
 ### Power and area
 
@@ -129,10 +131,10 @@ needed.
 - the realign assertions wait for the first reset, and the memory-fault
   check has a write-disturb case that catches an inverted BIST data bit.
 
-**Open after run r23**: the report-mask ECO's detailed route, sign-off,
-own checks and hand-off (above and runs/r23_report_mask.rst). The
-threshold-voltage ECO's path-search guards (commit 910052f) have now had
-their full build (run r23), with the same 8 swaps as run r22.
+**Open after run r24**: the two sign-off misses above (signoff/pending),
+the port-budget figures of the repaired RTL, and release 1.2's report-mask
+ECO (State of the block). The hand-off views were built from run r24's
+first ECO database and read back within 0.5 ps of its sign-off.
 
 **Open after run r22**, listed with their figures in runs/r22_leaf_sizing.rst:
 
@@ -159,10 +161,9 @@ the protocol models.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests and generated cases, `signoff run --only lock,design,bench,coverage,mutants`, the patched copies with their model tests and `signoff run signoff/bitonto_itc_report_mask.toml --only lock,design,bench`, the four-state reset run and BIST fault check of the RTL, synthesis, floorplan and placement, then side by side the floorplan check, the bump-map check, the scan flush, the Vt mix, the four-state reset run of the placed netlist, every own check on a damaged input, and `signoff run --early` on the placed database |
-| `make signoff` | `make signoff-base` and then `make signoff-report-mask`, each ending in a `VERDICT` line |
-| `make signoff-base` | the whole flow to GDS, sign-off's extraction and timing of the final database (`--only parasitics,slack`), the threshold-voltage ECO on those parasitics, `signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc` on its database, then the own checks on its netlist and the IR map (2 h 30 min to the ECO database and 50 min of sign-off in run r23, outside CI) |
-| `make signoff-report-mask` | the patched copies, the patched synthesis, the logic difference and the report-mask ECO stage on the base's final database, then `signoff run signoff/bitonto_itc_report_mask.toml` and the own checks on the ECO netlist (not completed yet, run r23) |
+| `make ci` | the test command: model tests and generated cases, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset run and BIST fault check of the RTL, synthesis, floorplan and placement, then side by side the floorplan check, the bump-map check, the scan flush, the Vt mix, the four-state reset run of the placed netlist, every own check on a damaged input, and `signoff run --early` on the placed database |
+| `make signoff` | the whole flow to GDS, sign-off's extraction and timing of the final database (`--only parasitics,slack`), the threshold-voltage ECO on those parasitics, `signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc` on its database, then the own checks on its netlist and the IR map, ending in a `VERDICT` line (outside CI) |
+| `make report-mask-check` | the report-mask patches applied to copies, their model tests and `signoff run signoff/bitonto_itc_report_mask.toml --only lock,design,bench` (outside CI) |
 | `make eco` | the scripted ECO on the routed database, which swaps cells between threshold-voltage flavours and routes nothing |
 | `make handoff` | the hand-off views of the database that the last sign-off run read: GDS, abstract LEF, Liberty models of the func mode at SS, FF and TT, netlists, SPEF and an SDC for each mode and corner, each loaded once in OpenROAD or sta, with the SDCs read back against sign-off's slack (run it after `make signoff`) |
 | `make bad-inputs-handoff` | the read-back check of the hand-off SDCs on damaged inputs (after `make handoff`, outside CI) |
