@@ -371,6 +371,25 @@ foreach entry [lsort -real -decreasing -index 1 $late] {
 }
 puts [format "eco: worst port register offset %.1f ps after the clock swaps" $worst]
 
+# port budgets after the clock swaps
+# Sign-off counts the port budgets from the register nearest the mean clock
+# arrival of the database it reads, so they are set again from the register
+# nearest the new mean. In run r24 the swaps made the register tree faster,
+# sign-off then counted from a voter register on a gated branch that no swap
+# touched, and a scan_in path read 10.6 ps better here than there.
+unset_input_delay -clock clk [all_inputs]
+unset_output_delay -clock clk [all_outputs]
+corner_budgets clk
+foreach line $lines {
+  if {[regexp {^set_(input|output)_delay -(max|min) } $line]} {
+    eval $line
+  }
+}
+set setup [worst_slack max]
+set hold [worst_slack min]
+puts [format "eco: port budgets from %s (max) and %s (min), setup %.1f ps, hold %.1f ps" \
+  [get_full_name [lindex $::budget_max end]] [get_full_name [lindex $::budget_min end]] $setup $hold]
+
 # endpoints below a margin, each with the cells of its worst path
 # A swap frees the paths found before it, so the list is read at once.
 proc failing {delay margin} {
@@ -541,94 +560,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {!$setup_swaps && !$hold_swaps && !$clock_swaps} {
     break
   }
-}
-
-# registers on trunk nets
-# The tree builder can hang a register on a net that also drives leaf
-# buffers, whose slew at a far register breaks the clock slew limit (run
-# r24: 118 ps at TT, 90 um from its driver). Each such register moves to the
-# nearest leaf net that a buffer on the same trunk net drives, so that its
-# clock stays the same signal, and the two nets are routed again. This is
-# the one step of the stage that routes.
-proc clock_buffers_driven {net} {
-  set buffers {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
-      lappend buffers [$pin getInst]
-    }
-  }
-  return $buffers
-}
-
-set moves {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || ![llength [clock_buffers_driven $net]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set best {}
-  foreach buffer [clock_buffers_driven $net] {
-    set leaf [[$buffer findITerm Y] getNet]
-    if {$leaf eq "NULL" || [llength [clock_buffers_driven $leaf]]} {
-      continue
-    }
-    lassign [$buffer getLocation] x1 y1
-    set distance [expr {abs($x1 - $x) + abs($y1 - $y)}]
-    if {$distance <= 40 * [$block getDbUnitsPerMicron] && (![llength $best] || $distance < [lindex $best 0])} {
-      set best [list $distance $leaf]
-    }
-  }
-  if {![llength $best]} {
-    error "eco: [$inst getName] is on trunk net [$net getName] with no leaf net of it within 40 um"
-  }
-  lappend moves [list $inst $net [lindex $best 1]]
-}
-
-if {[llength $moves]} {
-  source $platform/setRC.tcl
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  set_global_routing_layer_adjustment M2 0.5
-  global_route -start_incremental
-  set rerouted {}
-  foreach move $moves {
-    lassign $move inst from to
-    set pin [$inst findITerm CLK]
-    $pin disconnect
-    $pin connect $to
-    puts "eco: [$inst getName] moved from trunk net [$from getName] to leaf net [$to getName]"
-    dict set rerouted [$from getName] $from
-    dict set rerouted [$to getName] $to
-  }
-  dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-
-  # the router reads guides only for the nets that it routes
-  foreach net [$block getNets] {
-    if {![dict exists $rerouted [$net getName]]} {
-      foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-      }
-    }
-  }
-  detailed_route -output_drc build/eco/drc.rpt -verbose 1
-  set violations [detailed_route_num_drvs]
-  puts "eco: [dict size $rerouted] clock nets routed again, $violations violations"
-  if {$violations} {
-    error "eco: $violations routing violations after moving registers off trunk nets"
-  }
-  global_connect
-} else {
-  puts "eco: no register on a trunk net"
 }
 
 # what changed
