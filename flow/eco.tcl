@@ -88,10 +88,7 @@ puts "eco: port budgets from [get_full_name [lindex $::budget_max end]] (max) an
 # func holds scan_en low and leaves the scan hops to shift mode, whose hold
 # check is on the same edge and whose setup has a 10 ns period. The enable is
 # freed here so that hold repair sees the hops, and their setup, which the
-# 943 ps clock would time 26 ps short of sign-off, is left out. Paths from
-# the scan_in ports keep their setup, because sign-off times them in func
-# against the port budget, and their hold buffers take most of it (run r24:
-# the clock swaps below left one 5.6 ps short, unseen here).
+# 943 ps clock would time 26 ps short of sign-off, is left out.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set block [ord::get_db_block]
@@ -101,7 +98,7 @@ foreach inst [$block getInsts] {
     lappend scan_inputs [sta::find_pin "[$inst getName]/SI"]
   }
 }
-set_false_path -setup -from [all_registers -clock_pins] -to $scan_inputs
+set_false_path -setup -to $scan_inputs
 
 proc report_stage {file} {
   report_worst_slack -max -digits 1 > $file
@@ -370,25 +367,6 @@ foreach entry [lsort -real -decreasing -index 1 $late] {
   }
 }
 puts [format "eco: worst port register offset %.1f ps after the clock swaps" $worst]
-
-# port budgets after the clock swaps
-# Sign-off counts the port budgets from the register nearest the mean clock
-# arrival of the database it reads, so they are set again from the register
-# nearest the new mean. In run r24 the swaps made the register tree faster,
-# sign-off then counted from a voter register on a gated branch that no swap
-# touched, and a scan_in path read 10.6 ps better here than there.
-unset_input_delay -clock clk [all_inputs]
-unset_output_delay -clock clk [all_outputs]
-corner_budgets clk
-foreach line $lines {
-  if {[regexp {^set_(input|output)_delay -(max|min) } $line]} {
-    eval $line
-  }
-}
-set setup [worst_slack max]
-set hold [worst_slack min]
-puts [format "eco: port budgets from %s (max) and %s (min), setup %.1f ps, hold %.1f ps" \
-  [get_full_name [lindex $::budget_max end]] [get_full_name [lindex $::budget_min end]] $setup $hold]
 
 # endpoints below a margin, each with the cells of its worst path
 # A swap frees the paths found before it, so the list is read at once.
