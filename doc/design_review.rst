@@ -102,11 +102,11 @@ planned and not yet run. A run's entry says what it measured.
        mode.
      - medium
      - func puts no case analysis on the BIST select, and bist holds it at 1.
-     - sign-off timing in func and bist, run r22, with the select free in
+     - sign-off timing in func and bist, run r24, with the select free in
        func
-     - passes: setup +31.9 ps at SS in func and bist, whose worst path is
-       the NoC input ``noc_rx_data[179]`` and not a BIST path, and hold
-       +3.23 ps at FF
+     - passes for the select paths. Setup misses by 5.6 ps at SS in func
+       and bist on three ``scan_in`` paths, none through the select, and
+       hold is +3.08 ps at FF
    * - DR9
      - Drain window at SS. The fakeram Liberty's own clock power plus the
        estimates, and 15 bump sites on a die equal to the core, give about
@@ -115,10 +115,10 @@ planned and not yet run. A run's entry says what it measured.
      - Macros count at exactly the estimates (power analysis on Liberty
        copies without internal power). The die is chosen with the bump
        array, and strap density follows the load.
-     - sign-off power and IR at the drain window, run r22 (76.5 mW, of
-       which the macros are 35.8 mW), and the IR map at 1.25 times the load
-     - passes: static drop VDD 1.24% and VSS 1.29% at the peak against
-       2.4%, and 1.547% (VDD) and 1.617% (VSS) in the own map at 1.25
+     - sign-off power and IR at the drain window, run r24 (77.0 mW, of
+       which the macros are 35.9 mW), and the IR map at 1.25 times the load
+     - passes: static drop VDD 1.29% and VSS 1.30% at the peak against
+       2.4%, and 1.615% (VDD) and 1.621% (VSS) in the own map at 1.25
        times the load against 3%
    * - DR10
      - ``scan_en`` held at 0 in func and bist and at 1 in shift. The
@@ -126,8 +126,8 @@ planned and not yet run. A run's entry says what it measured.
        inserted enable that keeps one value in every mode.
      - medium
      - shift holds only ``scan_mode`` at 1 and leaves ``scan_en`` free.
-     - sign-off timing in shift, run r22, with ``scan_en`` free
-     - passes: setup +2,409.0 ps at SS and hold +3.23 ps at FF
+     - sign-off timing in shift, run r24, with ``scan_en`` free
+     - passes: setup +2,297.4 ps at SS and hold +3.08 ps at FF
    * - DR11
      - A core stops taking stimulus. Its copies back up, the router holds
        ``noc_tx_stop``, and the watchdog, paused by stop, never expires,

@@ -82,15 +82,28 @@ only to leaf nets and did not touch this one, whose arrival lay within
 Fix
 ---
 
-Commit 89d55d2 changes the ECO stage in two ways. Its view keeps the
-setup of paths from the scan_in ports and leaves out only the
-register-to-register scan hops, so that its guards and setup repair see
-the path. Each register on a net that also drives clock buffers moves to
-the nearest leaf net driven from that same net, within 40 um, and the two
-nets are routed again from the global-route state with the guides of every
-other net dropped. The stage therefore routes for the first time since
-run r12, on two clock nets. A rebuild from the clock tree with the move in
-the clock-tree stage would have taken about 2 h 50 min.
+Commit 89d55d2 changed the ECO stage in two ways. Its view kept the setup
+of paths from the scan_in ports and left out only the register-to-register
+scan hops. Each register on a net that also drives clock buffers was moved
+to the nearest leaf net driven from that same net, within 40 um, and the
+two nets were routed again from the global-route state with the guides of
+every other net dropped. In the second pass at that commit (only the ECO
+stage and the sign-off ran again in the same folder) the view still read
+the scan_in path at +12.0 ps, because it counts the port budgets from a
+register that the clock swaps had moved with the tree, and the detailed
+route of the two clock nets took 24 min for its first iteration and left
+105 violations (M1 spacing 32, M2 spacing 64, and 9 others on M3 to M7).
+The stage was stopped there, before it wrote its marker report, so where
+those markers lay was not read. A rebuild from the clock tree with the
+move in the clock-tree stage would take about 2 h 50 min, more than the
+session had left.
 
-The second sign-off, in the same folder at commit 89d55d2 (only the ECO
-stage and the sign-off ran again), is recorded below.
+Commit aec69c6 took the move out again and set the view's port budgets
+anew from the register nearest the mean after the clock swaps. That third
+pass stopped in the ECO stage::
+
+   Error: eco.tcl, 380 mbist_start already has an input delay with a reference pin, which OpenSTA can't replace or unset: leave the port out of the earlier set_input_delay
+
+Commit 409435b returns the ECO stage to the version that built the first
+ECO database, so a build of the current files gives that database and the
+two misses stand in signoff/pending. Neither repair was signed off.

@@ -25,9 +25,10 @@ again from synthesis in run r24 (runs/r24_test_endings.rst). The block is
 **not signed off**: the first sign-off of run r24 failed two checks, a
 setup miss of 5.6 ps at SS on a scan input path after the ECO stage's clock
 swaps, and 118 ps of clock slew at TT on one register that the tree builder
-left on a trunk net. Both stand in signoff/pending with their figures. The
-ECO stage of commit 89d55d2 repairs them, and its sign-off had not ended
-when this was written.
+left on a trunk net. Both stand in signoff/pending with their figures.
+Two repairs in the ECO stage were tried in the same build folder and did
+not land (runs/r24_test_endings.rst), so the ECO stage is the one that built
+the first ECO database.
 
 Release 1.2, the test register REPORT_MASK (0x30F) as a functional ECO, is
 **not done**. Its ECO on release 1.1's routed database did not finish
