@@ -372,6 +372,32 @@ foreach inst [dict keys $port_registers] {
     puts "cts: [$inst getName] moved to [$tap getName]"
   }
 }
+
+# registers on trunk nets
+# The tree builder can hang a register on a net that also drives tree
+# buffers. Routed, that net is a long trunk wire, and the register saw 118 ps
+# of clock slew at TT, 90 um from its driver (run r24). Each such register
+# moves to the leaf net within 40 um whose arrival lies nearest the mean.
+foreach net $tree_nets {
+  if {![drives_clock_buffer $net]} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {![$pin isInputSignal] || [[$pin getMTerm] getName] ne "CLK" || [string match ICG* $master]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set tap [lindex [nearest_tap $points $x $y 40000 $leaf_arrival 0.0] 3]
+    if {$tap eq ""} {
+      error "cts: [$inst getName] is on trunk net [$net getName] with no leaf net within 40 um"
+    }
+    $pin disconnect
+    $pin connect $tap
+    puts "cts: [$inst getName] moved from trunk net [$net getName] to [$tap getName]"
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
