@@ -143,7 +143,7 @@ build/signoff_pre/report.json: build/final/bitonto_itc.gds build/kit/fakeram_256
 
 INPUTS_eco := build/final/bitonto_itc.odb build/signoff_pre/report.json \
   $(foreach corner,SS FF,build/signoff_pre/parasitics/$(corner).spef) \
-  constraints/flow.sdc flow/setup.tcl flow/eco.tcl flow/stream.tcl
+  constraints/flow.sdc constraints/func.sdc flow/setup.tcl flow/eco_view.tcl flow/eco_clock.tcl flow/eco.tcl flow/stream.tcl
 
 eco: build/eco/bitonto_itc.odb
 
@@ -152,9 +152,10 @@ build/stamps/eco.sum: build/signoff_pre/report.json
 # threshold-voltage swaps on the final database, which keep every wire
 build/eco/bitonto_itc.odb: build/stamps/eco.sum
 	mkdir -p $(@D)
-	rm -f $@
+	rm -f $@ $(@D)/clock.odb $(@D)/margins.tcl $(@D)/clock_swaps.txt
+	time THREADS=$(THREADS) $(OPENROAD) -log $(@D)/eco_clock.log flow/eco_clock.tcl > /dev/null
 	time THREADS=$(THREADS) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null
-	grep -h '^eco:' $(@D)/eco.log
+	grep -h '^eco:' $(@D)/eco_clock.log $(@D)/eco.log
 
 # full sign-off of the ECO database, followed by the own checks on its netlist
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
