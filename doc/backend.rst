@@ -28,7 +28,8 @@ with both corners loaded (SS for setup and FF for hold).
      - ``build/route/route.odb``
      - ``build/final/bitonto_itc.odb``, ``.def`` and ``.gds``
    * - ``eco``
-     - ``flow/eco.tcl``
+     - ``flow/eco_clock.tcl``, then ``flow/eco.tcl`` (both source
+       ``flow/eco_view.tcl``)
      - ``build/final/bitonto_itc.odb``, and the SS and FF parasitics
        of a sign-off run of it limited to extraction and slack
      - ``build/signoff_pre/``, ``build/eco/bitonto_itc.odb``, ``.def`` and
@@ -105,6 +106,12 @@ register more than 25 ps off the mean is moved to the leaf-net pin within
 not taken, because global-route repair may buffer such a net as a long
 wire, and a register on it then sees the trunk's slew (run r08: 163.8 ps at
 TT on one register clock pin, against a limit of 60 ps).
+
+The tree builder itself can leave a register on a net that also drives
+tree buffers. Every such register, port register or not, is moved to the
+leaf-net pin within 40 um whose arrival lies nearest the mean. In run r24
+one register was left on ``clknet_5_21__leaf_clk_regs``, 90 um from its
+driver, and saw 118.2 ps of clock slew at TT after routing.
 
 SRAM clock lead
 ---------------
@@ -307,7 +314,7 @@ The ECO stage repairs the routed database on the parasitics that sign-off
 extracts from it. ``make signoff`` therefore runs sign-off twice. The first
 run, ``signoff run signoff/bitonto_itc.toml --only parasitics,slack --out
 build/signoff_pre``, extracts the final database and times it in every mode
-at every corner. ``flow/eco.tcl`` then repairs the final database with the
+at every corner. The ECO stage then repairs the final database with the
 SS, TT and FF parasitics of that run loaded, and the second run signs off the
 ECO database and GDS with ``-D stage=eco/bitonto_itc``, followed by the
 project's own checks on the ECO netlist.
@@ -321,28 +328,36 @@ added and resized cells and rerouted the nets on them, and each one left
 spacing markers between the rerouted nets and their neighbours, which the
 router did not see (see the records of runs r09, r11 and r12).
 
-The ECO session times the design as sign-off does. It reads sign-off's own
-copies of the SEQ Liberty files and the func constraints. Sign-off times
-each corner in a session of its own, so its port budgets count from the
-register nearest that corner's mean clock arrival, while a session with
-three corners would take one register for all of them. The ECO therefore
-counts maximum delays from the register nearest the SS mean and minimum
-delays from the register nearest the FF mean. The scan hops, which func
+The ECO sessions time the design as sign-off does (``flow/eco_view.tcl``).
+They read sign-off's own copies of the SEQ Liberty files and the func
+constraints. Sign-off times each corner in a session of its own, so its port
+budgets count from the register nearest that corner's mean clock arrival.
+OpenSTA keeps one reference pin for the maximum and minimum delays of a
+port, the one set last, so a session with all corners counts both from one
+register. The view takes the register whose SS and FF arrivals lie nearest
+those of sign-off's SS and FF registers (within 0.1 to 0.3 ps on run r24's
+database). Until run r24 the view set the minimum delays from the FF
+register after the maximum delays from the SS one, so setup at SS was timed
+from the FF register, 14.1 ps early on run r24's database, and a scan input
+path read +8.5 ps where sign-off read -5.6 ps. The scan hops, which func
 leaves to shift mode, are timed for hold only, because their setup belongs
-to the 10 ns shift clock. In release 1.0 the ECO read the flow SDC with one
-reference register and scan hops at 943 ps: a repeat build's ECO read hold
-+2.3 ps where sign-off read -0.72 ps at a scan input, and run r13's ECO made
-95 setup swaps on scan hops that sign-off does not time at that period.
-On run r13's final database the present view reads hold equal to
-sign-off's at SS, TT and FF (+3.01 ps at FF) and setup at SS 3.4 ps below
-sign-off's on the NoC inputs.
+to the 10 ns shift clock. Paths from the scan_in ports keep their setup,
+because func times them against the 613 ps port budget and their hold
+buffers take most of what is left. On run r24's final database the view
+read setup and hold within 0.25 ps of sign-off's at SS, TT and FF.
 
 The margins are taken from the measured gap. Before any swap the session
 compares its worst setup and hold at each corner with sign-off's figures
 for the same database (``build/signoff_pre/report.json``), and the setup
 margin of 5 ps and hold margin of 3 ps each grow by the most that the
-session reads above sign-off at any corner. It makes three kinds of swap,
-in this order:
+session reads above sign-off at any corner. The stage runs in two
+sessions. The first (``flow/eco_clock.tcl``) makes the clock swaps for port
+registers and writes ``build/eco/clock.odb``. Those swaps move the register
+tree against the register that the port budgets count from, sign-off then
+takes another register, and OpenSTA can neither replace nor unset a port
+delay with a reference pin, so the second session (``flow/eco.tcl``) reads
+the swapped database, sets the budgets again and makes the setup and hold
+swaps with the first session's margins. The kinds of swap, in order:
 
 #. Port registers more than 43 ps from the mean register clock arrival at
    either corner, measured as sign-off does (the mean of every register's
@@ -354,7 +369,13 @@ in this order:
    margin nor the worst setup slack by more than 1 ps. A faster buffer near
    the root moves half the tree against the gated branches: without the
    hold condition, the swaps on run r12's database broke hold at SS by 9 ps
-   between the free tree and the realign bypass branch.
+   between the free tree and the realign bypass branch. Where such swaps
+   are due, the paths from the inputs are first made faster, as for setup
+   below, to 12 ps over the setup margin, because the root swaps move the
+   register tree up to about 10 ps earlier against the budgets' register
+   and the inputs pay for it in setup. On run r24's final database this
+   took 37 hold buffers from RVT to LVT, and the root swaps then left the
+   worst port register 44.8 ps from the mean, against 47.8 ps without.
 #. For each endpoint below the setup margin, the cells of its worst path
    are made one flavour faster, one at a time, where that raises the
    endpoint's slack and leaves each output of the cell at least the hold

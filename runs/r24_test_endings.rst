@@ -107,3 +107,9 @@ pass stopped in the ECO stage::
 Commit 409435b returns the ECO stage to the version that built the first
 ECO database, so a build of the current files gives that database and the
 two misses stand in signoff/pending. Neither repair was signed off.
+
+The cause given above for the view's +12.0 ps was wrong. The view set the
+port budgets' minimum delays from the FF register after the maximum delays
+from the SS register, and OpenSTA keeps one reference pin for both, so setup
+at SS was timed from the FF register, 14.1 ps earlier than sign-off's. The
+repair is in the record of run r25.
