@@ -16,6 +16,9 @@ generated C and the logs are placed under ``build/protocol`` unless
 Results
 -------
 
+The figures are those of ``protocol/run.sh`` with rumur 2025.02.02, once the
+message model let the router deliver three flits after noc_rx_stop.
+
 .. list-table::
    :header-rows: 1
 
@@ -26,9 +29,9 @@ Results
      - run time (4 threads)
    * - messages
      - 3 lanes, window 4, 5 slices a test, 2 tags, egress queue 2, router buffer 3
-     - 5,908,078
-     - 32,666,137
-     - 15 s
+     - 7,264,323
+     - 41,176,198
+     - 30 s
    * - realign
      - 3 lanes, window 4, lane buffer depth 4, slice numbers mod 8, 2-bit data
      - 502,562
@@ -52,9 +55,9 @@ raise and hold it at any time. The block may present two flits after stop,
 and a third is an overflow. Each core answers every stimulus flit in order
 with its tag and index. The router delivers the responses of different cores
 and the register writes of the control processor to noc_rx in any order.
-While noc_rx_stop is 1 the router may still deliver two flits, one fewer
-than the interface specification allows. Those are dropped in reset and
-processed normally in the drain before a March run.
+While noc_rx_stop is 1 the router may still deliver three flits, as the
+interface specification allows. Those are dropped in reset and processed
+normally in the drain before a March run.
 
 The control processor sends one register write at a time: a load of seeds
 and signatures, a start with a tag, or an abort. It sends a start only while

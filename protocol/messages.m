@@ -6,6 +6,7 @@ const
   ROUTER: 3;
   HISTORY: 8;
   AFTER_STOP: 2;
+  RX_AFTER_STOP: 3;
 
   -- an abort, watchdog or BIST start empties the egress queue of stimulus not yet presented
   abort_empties_egress: true;
@@ -19,6 +20,7 @@ type
   index_t: 0..SLICES-1;
   count_t: 0..SLICES;
   after_stop_t: 0..AFTER_STOP;
+  rx_after_stop_t: 0..RX_AFTER_STOP;
 
   stimulus_t: record
     tag: tag_t;
@@ -50,7 +52,7 @@ var
   owed: array [0..HISTORY-1] of stimulus_t;
   owed_count: 0..HISTORY;
   position: array [lane_t] of 0..HISTORY;
-  rx_after_stop: after_stop_t;
+  rx_after_stop: rx_after_stop_t;
 
   cp_write: write_t;
   cp_tag: tag_t;
@@ -127,7 +129,7 @@ end;
 
 procedure raise_rx_stop();
 begin
-  rx_after_stop := AFTER_STOP;
+  rx_after_stop := RX_AFTER_STOP;
 end;
 
 procedure trim_owed();
