@@ -535,7 +535,10 @@ and any report that was already waiting, are then sent one per cycle. Until
 the last of them has left, a start is rejected, including one that takes
 effect at the edge that registers the last report on ``fault_valid``.
 CONTROL.abort then does nothing, and a rising edge of ``mbist_start`` starts
-its BIST run without setting STATUS.bist_abort or discarding a report.
+its BIST run without setting STATUS.bist_abort or discarding a report. A
+write to LANE_CORE j in that time is taken, since no test runs, and a report
+of lane j that has not yet left carries the new core number. The control
+processor must therefore not write LANE_CORE until the reports have left.
 
 Abort
 ~~~~~
