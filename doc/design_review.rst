@@ -102,11 +102,11 @@ planned and not yet run. A run's entry says what it measured.
        mode.
      - medium
      - func puts no case analysis on the BIST select, and bist holds it at 1.
-     - sign-off timing in func and bist, run r24, with the select free in
-       func
-     - passes for the select paths. Setup misses by 5.6 ps at SS in func
-       and bist on three ``scan_in`` paths, none through the select, and
-       hold is +3.08 ps at FF
+     - sign-off timing in func and bist, run r25, with the select free in
+       func, and a report from the select register in run r25's record
+     - passes: setup +7.8 ps at SS and hold +3.09 ps at FF in func and
+       bist; the worst path from ``u_mbist/bist_active`` to a macro pin has
+       +57.8 ps at SS in func (lane 7 ``wd_in[105]``)
    * - DR9
      - Drain window at SS. The fakeram Liberty's own clock power plus the
        estimates, and 15 bump sites on a die equal to the core, give about
@@ -115,10 +115,10 @@ planned and not yet run. A run's entry says what it measured.
      - Macros count at exactly the estimates (power analysis on Liberty
        copies without internal power). The die is chosen with the bump
        array, and strap density follows the load.
-     - sign-off power and IR at the drain window, run r24 (77.0 mW, of
+     - sign-off power and IR at the drain window, run r25 (77.0 mW, of
        which the macros are 35.9 mW), and the IR map at 1.25 times the load
-     - passes: static drop VDD 1.29% and VSS 1.30% at the peak against
-       2.4%, and 1.615% (VDD) and 1.621% (VSS) in the own map at 1.25
+     - passes: static drop VDD 1.31% and VSS 1.30% at the peak against
+       2.4%, and 1.638% (VDD) and 1.619% (VSS) in the own map at 1.25
        times the load against 3%
    * - DR10
      - ``scan_en`` held at 0 in func and bist and at 1 in shift. The
@@ -126,8 +126,8 @@ planned and not yet run. A run's entry says what it measured.
        inserted enable that keeps one value in every mode.
      - medium
      - shift holds only ``scan_mode`` at 1 and leaves ``scan_en`` free.
-     - sign-off timing in shift, run r24, with ``scan_en`` free
-     - passes: setup +2,297.4 ps at SS and hold +3.08 ps at FF
+     - sign-off timing in shift, run r25, with ``scan_en`` free
+     - passes: setup +2,238.6 ps at SS and hold +3.09 ps at FF
    * - DR11
      - A core stops taking stimulus. Its copies back up, the router holds
        ``noc_tx_stop``, and the watchdog, paused by stop, never expires,
@@ -239,7 +239,10 @@ planned and not yet run. A run's entry says what it measured.
      - setup at SS in func through the wrapper multiplexer select in the
        next full layout run
      - run r16: no path through the select is among the reported setup
-       paths at SS in func; a report through the select was not made
+       paths at SS in func; a report through the select was not made.
+       Run r25: the worst path from the select register to a macro pin has
+       +57.8 ps at SS in func, in the hand-off's func SS view, which reads
+       sign-off's worst setup and hold exactly
    * - DR18
      - The request registers join the scan chains, and in run r16 the hop
        from ``lane[1]`` ``request_addr[2]`` to ``request_we`` joins two

@@ -23,6 +23,10 @@ tables are still those of run r21 (run r22's views loaded with no error), whose 
 buffer sizes and the hold repairs; run r22's own figures for them are in
 its run record and the README. The outline and pin positions are from run
 r12, and run r22's abstract has the same size and number of signal pins.
+The RTL with the repaired test endings was signed off in run r25, whose
+hand-off views read back within 0.5 ps of its sign-off. This document's
+tables were not renewed from run r25; its drop, power, clock and port
+figures are in its run record and the README.
 
 Views
 -----

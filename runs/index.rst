@@ -283,7 +283,20 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - 0 (drc, lvs and routing pass)
      - 9,241
      - r24_test_endings.rst
+   * - r25
+     - 9
+     - clock tree to sign-off on run r24's placement, at fae7aaf (tree and
+       route) and 544b0cb (from the final stage on): registers off trunk
+       nets, ECO view with sign-off's port budgets; SIGNOFF PASS, 28
+       passed, own checks pass; drop VDD 1.31%, VSS 1.30%, power 77.01 mW
+     - +7.8 (sign-off, ECO database)
+     - 0.0
+     - +3.09 at FF
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 9,239.5
+     - r25_eco_view.rst
 
 ``signoff.csv`` holds the main figures of the last full sign-off run that
-passed (runs r22 and r23, whose base figures are equal), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is
+passed (run r25), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is
 generated and is not edited by hand.

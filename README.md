@@ -14,21 +14,21 @@ with LANES + 3 SRAM macros. The RTL is SystemVerilog, synthesis is
 OpenROAD-flow-scripts, and the floorplan, pins, power grid, scan and
 placement are the project's own OpenROAD stages.
 
-![routed layout, final database of run r24](runs/r24_routed.png)
+![routed layout, final database of run r25](runs/r25_routed.png)
 
 ## State of the block
 
 The RTL after release 1.1 ends every test once, at the edge of its abort,
 BIST start, watchdog or hard-limit expiry or natural end (doc/interface.rst,
 sections Watchdog, Abort and Endings at one edge). That repair was laid out
-again from synthesis in run r24 (runs/r24_test_endings.rst). The block is
-**not signed off**: the first sign-off of run r24 failed two checks, a
-setup miss of 5.6 ps at SS on a scan input path after the ECO stage's clock
-swaps, and 118 ps of clock slew at TT on one register that the tree builder
-left on a trunk net. Both stand in signoff/pending with their figures.
-Two repairs in the ECO stage were tried in the same build folder and did
-not land (runs/r24_test_endings.rst), so the ECO stage is the one that built
-the first ECO database.
+again from synthesis in run r24 (runs/r24_test_endings.rst), whose sign-off
+failed setup at SS by 5.6 ps and clock slew at TT (118.2 ps). Run r25
+(runs/r25_eco_view.rst) built again from the clock tree on run r24's
+placement with both causes repaired: the clock-tree stage moves registers
+off trunk nets, and the ECO stage counts the port budgets from a register
+that matches sign-off's. Its sign-off gave **SIGNOFF PASS** (28 passed) and
+every own check passed, so the block with the repaired RTL is signed off.
+signoff/pending is empty.
 
 Release 1.2, the test register REPORT_MASK (0x30F) as a functional ECO, is
 **not done**. Its ECO on release 1.1's routed database did not finish
@@ -46,33 +46,34 @@ model tests and bench on copies.
 ## Targets and results
 
 Each figure names the run that made it (runs/) and the commit of its files.
-Run r24 is one `make signoff SIGNOFF_ARGS=--record` from an empty build
-folder in a fresh clone of commit 7551e69, whose sign-off step read commit
-d06e1cd (only the bench and documents differ). Every figure below is from
-its first sign-off (SIGNOFF FAIL, 25 passed, failed slack and clocks, own
-checks passing) unless the row says otherwise. Release 1.1 (commit c41e269,
-run r22) was signed off with the RTL before the repair.
+Run r25 is the clock-tree, route, final, ECO and sign-off stages of
+`make signoff SIGNOFF_ARGS=--record` at commits fae7aaf (tree and route) and
+544b0cb (from the final stage on), on the synthesis, floorplan and placement
+of run r24, which built them from an empty folder at commit 7551e69. Every
+figure below is from its sign-off (SIGNOFF PASS, 28 passed, own checks
+passing) unless the row says otherwise. Release 1.1 (commit c41e269, run
+r22) was signed off with the RTL before the repair.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | **setup WNS -5.6 ps at SS** (`scan_in[10]` to `u_ingress/cfg_data[98]` SI, 3 endpoints); hold WNS +3.08 ps at FF, +6.1 ps at TT, +10.8 ps at SS | r24 |
-| clock, shift | 10 ns | setup +2,297.4 ps at SS, hold +3.08 ps at FF | r24 |
-| clock port skew | at most 47.15 ps | 43.8 ps at FF, 38.4 ps at SS, none of 612 port registers over | r24 |
-| clock slew | 60 ps | **118.2 ps at TT** on `u_seed_store/bank[1].u_sram/request_addr[7]`, 1 of 9,166 register clock pins over | r24 |
-| placed setup, 5% of the period | at least -47 ps at SS | not measured in run r24 (`make signoff` writes no place-stage timing report); +77.4 ps on the RTL before the repair | r21, r22 |
-| NoC port budget | 613 ps in and out | not measured in run r24 (the port probe was not run); release 1.1: inputs +31.9 ps setup at SS, +10.2 ps hold at FF, outputs +117.2 ps and +41.6 ps | r22, c41e269 |
-| fault sideband budget | 425 ps out | not measured in run r24; release 1.1: +331.4 ps setup at SS, +44.9 ps hold at FF | r22, c41e269 |
-| sustained vote rate | one slice every LANES cycles | 9 cycles a slice (LANES 9) | r24 bench |
-| backlog drain | one slice a cycle | 1 cycle a slice | r24 bench |
-| power, drain window at SS | not bounded | 77.0 mW, of which the macros 35.9 mW (stated estimates 31.5 mW); an estimate | r24 |
-| static IR drop | 2.4% per rail at the peak, 3% at 1.25 times | VDD 1.29%, VSS 1.30% (sign-off); own map 1.615% and 1.621% at 1.25 times | r24 |
-| slew | Liberty's 320 ps | worst 317.3 ps at FF, no pin over | r24 |
-| outline | die at most 57,000 um2 | 188.464 x 301.542 um, 56,830 um2 | r24 |
-| DRC, LVS, routing | clean | drc, lvs and routing pass (0 router violations); sign-off's deck ran on 118 of the die's 589 windows | r24 |
-| SLVT share | at most 35% of cells | 17.3% of 63,690 cells | r24 |
-| utilization | 48% at the floorplan | 49.4% of the core after routing (cells and macros) | r24 |
+| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | setup WNS +7.8 ps at SS (`noc_rx_data[89]` to `u_ingress/rx_data[89]`); hold WNS +3.09 ps at FF, +5.4 ps at TT, +4.8 ps at SS | r25 |
+| clock, shift | 10 ns | setup +2,238.6 ps at SS, hold +3.09 ps at FF | r25 |
+| clock port skew | at most 47.15 ps | 44.0 ps at FF, 35.8 ps at SS, none of 612 port registers over | r25 |
+| clock slew | 60 ps | 49.3 ps at TT, none of 9,166 register clock pins over | r25 |
+| placed setup, 5% of the period | at least -47 ps at SS | not measured in runs r24 and r25 (`make signoff` writes no place-stage timing report); +77.4 ps on the RTL before the repair | r21, r22 |
+| NoC port budget | 613 ps in and out | inputs +7.8 ps setup at SS (`noc_rx_data[89]`), +16.4 ps hold at FF; outputs +130.9 ps and +44.4 ps (flat, func, `probes/integration/figures.sh` on the ECO database) | r25 |
+| fault sideband budget | 425 ps out | +314.6 ps setup at SS, +49.5 ps hold at FF (the same probe) | r25 |
+| sustained vote rate | one slice every LANES cycles | 9 cycles a slice (LANES 9) | r25 bench |
+| backlog drain | one slice a cycle | 1 cycle a slice | r25 bench |
+| power, drain window at SS | not bounded | 77.0 mW, of which the macros 35.9 mW (stated estimates 31.5 mW); an estimate | r25 |
+| static IR drop | 2.4% per rail at the peak, 3% at 1.25 times | VDD 1.31%, VSS 1.30% (sign-off); own map 1.638% and 1.619% at 1.25 times | r25 |
+| slew | Liberty's 320 ps | worst 291.8 ps at FF, no pin over | r25 |
+| outline | die at most 57,000 um2 | 188.464 x 301.542 um, 56,830 um2 | r25 |
+| DRC, LVS, routing | clean | drc, lvs and routing pass (0 router violations); sign-off's deck ran on 118 of the die's 589 windows | r25 |
+| SLVT share | at most 35% of cells | 17.3% of 63,673 cells | r25 |
+| utilization | 48% at the floorplan | 47.8% at the floorplan, 49.4% of the core after routing (cells and macros) | r25 |
 | cells | about 52,000 | 58,609 at synthesis at LANES 9 (12.7% over) | r24 |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | all 12 runs pass; lines 99.05%, branches 98.25%, mutants 30 of 30 and 20 of 20; gatesim 24 of 24 on the synthesis and ECO netlists | r24 |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | all 12 runs pass; lines 99.05%, branches 98.25%, mutants 30 of 30 and 20 of 20; gatesim 24 of 24 on the synthesis and ECO netlists | r25 |
 
 ### Power and area
 
@@ -132,10 +133,13 @@ needed.
 - the realign assertions wait for the first reset, and the memory-fault
   check has a write-disturb case that catches an inverted BIST data bit.
 
-**Open after run r24**: the two sign-off misses above (signoff/pending),
-the port-budget figures of the repaired RTL, and release 1.2's report-mask
-ECO (State of the block). The hand-off views were built from run r24's
-first ECO database and read back within 0.5 ps of its sign-off.
+**After run r25**: the hand-off views were built from run r25's ECO
+database and read back within 0.5 ps of its sign-off (largest difference
+0.000 ps in 9 modes and corners). No release note names the repaired RTL
+yet, and no release run (`--release`) was made of it. Release 1.2's
+report-mask ECO stays open (State of the block). The port registers near
+the SRAM clock leads still come out of routing up to 69 ps from the mean,
+and the ECO stage's clock swaps bring them within the limit (44.0 ps).
 
 **Open after run r22**, listed with their figures in runs/r22_leaf_sizing.rst:
 
