@@ -109,7 +109,7 @@ The detailed route needs up to 35 GB, so a full build must run alone on
 this machine. The block is flat, so no flat-timing script across levels is
 needed.
 
-**Since release 1.0.1** the files carry these changes (runs r20 to r22):
+**Since release 1.0.1** the files carry these changes (runs r20 to r25):
 
 - the clock-tree stage stitches the scan chains again once the tree exists,
   leaf by leaf, keeping each chain's ports, end flops and length
@@ -131,7 +131,11 @@ needed.
   margin from the gap that runs r18 and r19 measured to sign-off, and its
   hold repair keeps that setup margin;
 - the realign assertions wait for the first reset, and the memory-fault
-  check has a write-disturb case that catches an inverted BIST data bit.
+  check has a write-disturb case that catches an inverted BIST data bit;
+- the clock-tree stage moves every register that the tree builder leaves
+  on a net driving tree buffers to a leaf net, and the ECO stage runs in
+  two sessions, counting the port budgets from one register that matches
+  sign-off's SS and FF registers (run r25).
 
 **After run r25**: the hand-off views were built from run r25's ECO
 database and read back within 0.5 ps of its sign-off (largest difference
