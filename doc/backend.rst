@@ -335,8 +335,8 @@ budgets count from the register nearest that corner's mean clock arrival.
 OpenSTA keeps one reference pin for the maximum and minimum delays of a
 port, the one set last, so a session with all corners counts both from one
 register. The view takes the register whose SS and FF arrivals lie nearest
-those of sign-off's SS and FF registers (within 0.1 to 0.3 ps on run r24's
-database). Until run r24 the view set the minimum delays from the FF
+those of sign-off's SS and FF registers (0.07 to 0.39 ps apart on the
+databases of runs r24 and r25, in either session). Until run r24 the view set the minimum delays from the FF
 register after the maximum delays from the SS one, so setup at SS was timed
 from the FF register, 14.1 ps early on run r24's database, and a scan input
 path read +8.5 ps where sign-off read -5.6 ps. The scan hops, which func
