@@ -28,7 +28,10 @@ placement with both causes repaired: the clock-tree stage moves registers
 off trunk nets, and the ECO stage counts the port budgets from a register
 that matches sign-off's. Its sign-off gave **SIGNOFF PASS** (28 passed) and
 every own check passed, so the block with the repaired RTL is signed off.
-signoff/pending is empty.
+signoff/pending is empty. Run r25 is not one build of one commit from an
+empty folder: its synthesis, floorplan and placement are run r24's, and
+its stages ran at two commits (Targets and results). A full build of the
+current commit from an empty folder has not been run.
 
 Release 1.2, the test register REPORT_MASK (0x30F) as a functional ECO, is
 **not done**. Its ECO on release 1.1's routed database did not finish
