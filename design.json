@@ -51,7 +51,7 @@
       "+test=mbist",
       "+test=order",
       "+test=expiry_flits",
-      "+test=after_expiry",
+      "+test=after_expiry,expiry_write",
       "+test=two_endings",
       "+test=stale_decode"
     ]

@@ -17,6 +17,7 @@ module bitonto_itc_tb;
   localparam int REPLY_LIMIT = 48;
   localparam int QUEUED_STIMULUS = 4;
   localparam int ABORT_GRACE = 2;
+  localparam int WRITE_EDGES = 2;
   localparam int BIST_GRACE = 5;
   localparam int CP_CORE = 62;
   localparam int MARCH_CYCLES = 10 * 256;
@@ -95,6 +96,7 @@ module bitonto_itc_tb;
   localparam int SCENE_LANE_STOP = 2;
   localparam int SCENE_ALL = 3;
   localparam int SCENE_REPORTS = 4;
+  localparam int SCENE_LEAD = 5;
 
   // wait conditions
   localparam int UNTIL_CYCLE = 0;
@@ -121,6 +123,9 @@ module bitonto_itc_tb;
   localparam int REQ_AFTER_END = 13;
   localparam int REQ_WRITE = 14;
   localparam int REQ_FINISH = 15;
+  localparam int REQ_WRITE_PLAN = 16;
+  localparam int REQ_WRITE_ACT = 17;
+  localparam int REQ_WRITE_END = 18;
 
   typedef struct packed {
     logic [25:0] hdr;
@@ -349,6 +354,7 @@ module bitonto_itc_tb;
   int expected_stale = 0;
   int expected_outside = 0;
   int expected_protocol = 0;
+  int timeout_reports = 0;
 
   // memory bist
   int bist_state = BIST_IDLE;
@@ -378,6 +384,12 @@ module bitonto_itc_tb;
   bit sweep_found = 1'b0;
   bit sweep_stop = 1'b0;
   int sweep_offset = 0;
+  int expiry_anchor = 0;
+  int expiry_lead = 0;
+  int expiry_lane = -1;
+  int expiry_core = 0;
+  int expiry_reports = 0;
+  int expiry_write_edge = 0;
   int request_op = 0;
   int request_args [6] = '{default: 0};
   string request_text = "";
@@ -735,6 +747,7 @@ module bitonto_itc_tb;
     expected_stale = 0;
     expected_outside = 0;
     expected_protocol = 0;
+    timeout_reports = 0;
     read_waiting = 1'b0;
     bist_state = BIST_IDLE;
   endfunction
@@ -764,6 +777,7 @@ module bitonto_itc_tb;
     report_cycles.delete();
     test_end_edge = -1;
     first_timeout_report = -1;
+    timeout_reports = 0;
     reports_open = 1'b1;
     grace_left = 0;
     grace_until = 0;
@@ -788,6 +802,14 @@ module bitonto_itc_tb;
     reports_close_cycle = grace_until;
   endfunction
 
+  // A write driven in cycle c takes effect at edge c + WRITE_EDGES. The last timeout report of an expiry is
+  // registered at edge first_timeout_report + timeout_reports - 2, and the block stays closed through it.
+  function automatic bit reports_leaving();
+    if (timeout_reports == 0) return 1'b0;
+    if (first_timeout_report < 0) return 1'b1;
+    return cycle + WRITE_EDGES <= first_timeout_report + timeout_reports - 2;
+  endfunction
+
   function automatic void model_write(int address, logic [127:0] value);
     bit test_register;
     test_register = (address >= ADDR_GROUP && address <= ADDR_HARD_LIMIT) ||
@@ -798,7 +820,7 @@ module bitonto_itc_tb;
     end else if (address < ADDR_CONTROL) begin
       if (test_active) st_write_rejected = 1'b1;
       else st_signatures = 1'b1;
-    end else if (test_register && test_active) begin
+    end else if (test_register && (test_active || reports_leaving())) begin
       st_write_rejected = 1'b1;
     end else begin
       case (address)
@@ -806,7 +828,8 @@ module bitonto_itc_tb;
           if (value[1]) begin
             if (test_active) abort_test(1'b0);
           end else if (value[0]) begin
-            if (test_active || bist_state == BIST_RUNNING || !st_seeds || !st_signatures || reg_length < 4) st_start_rejected = 1'b1;
+            if (test_active || reports_leaving() || bist_state == BIST_RUNNING || !st_seeds || !st_signatures || reg_length < 4)
+              st_start_rejected = 1'b1;
             else activate_test(value[3:2]);
           end
         end
@@ -1609,6 +1632,7 @@ module bitonto_itc_tb;
         fail($sformatf("%s: timeout reported at cycle %0d, expected near %0d", what, first_timeout_report, due));
     end
     test_active = 1'b0;
+    timeout_reports = owing < LANES ? owing : 0;
     st_aborted = 1'b1;
     st_silent = owing == LANES;
     st_hard = hard;
@@ -2344,12 +2368,13 @@ module bitonto_itc_tb;
     queue_command(command, "");
   endfunction
 
-  function automatic int queue_read(int address, int check, string what);
+  function automatic int queue_read(int address, int check, string what, logic [63:0] value = '0);
     command_t command;
     read_count++;
     command = '0;
     command.op = OP_READ;
     command.address = address;
+    command.value = {64'd0, value};
     command.check = check;
     command.id = read_count;
     queue_command(command, what);
@@ -2374,6 +2399,7 @@ module bitonto_itc_tb;
           SCENE_LANE_STOP: wanted = n < test_length && (j > 0 || n < 2);
           SCENE_LAST: wanted = n < test_total - 1 || j < LANES - 1;
           SCENE_ALL: wanted = 1'b1;
+          SCENE_LEAD: wanted = n < test_length || j == LANES - 1;
           default: wanted = n < test_length || (n == test_length && j == LANES - 1);
         endcase
         if (wanted) queue_response(j, n, '0);
@@ -2488,6 +2514,7 @@ module bitonto_itc_tb;
     if (owing == LANES) fail("bench: every lane owes the oldest slice");
     for (int j = 0; j < LANES; j++)
       if (lane_next[j] == votes) extra_reports.push_back(report_code(2, reg_lane_core[j], pattern_of(votes)));
+    timeout_reports = owing;
   endfunction
 
   function automatic void check_one_per_cycle(string what);
@@ -2618,6 +2645,90 @@ module bitonto_itc_tb;
     end
   endfunction
 
+  // LANE_CORE writes around the timeout reports of an expiry
+  // Variant 0 writes nothing and gives the lane reported last, the number of reports and the cycles from the
+  // last answer to the first report. The other variants write that lane with the edge of effect taken from them.
+  function automatic int write_offset(int variant);
+    case (variant)
+      1: return 0;
+      2: return -1;
+      3: return expiry_reports - 1;
+      default: return expiry_reports;
+    endcase
+  endfunction
+
+  function automatic string write_text(int variant);
+    string when;
+    case (variant)
+      0: return $sformatf("timeout reports of %s 100 with no register write", limit_name(short_hard));
+      1: when = "the first timeout report";
+      2: when = "the expiry";
+      3: when = "the last timeout report";
+      default: when = "the edge after the last timeout report";
+    endcase
+    return $sformatf("LANE_CORE %0d written to take effect at %s of %s 100", expiry_lane, when, limit_name(short_hard));
+  endfunction
+
+  // The write that is taken is sent unmodelled and modelled once the reports have left, because the model
+  // changes LANE_CORE when the write is sent and would judge the last report against the new core.
+  function automatic void plan_write(int variant);
+    expiry_anchor = cp_send_cycle[cp_send_cycle.size() - 1];
+    if (variant == 0) return;
+    expiry_write_edge = expiry_anchor + expiry_lead - 1 + write_offset(variant);
+    send_at(expiry_write_edge - WRITE_EDGES, header(KIND_WRITE, CP_CORE, 0, 0, ADDR_LANE_CORE + expiry_lane, 0),
+            256'(outside_core()), variant < 4);
+  endfunction
+
+  function automatic void act_write(int variant, int seen);
+    if (cycle != seen + 1) fail($sformatf("bench: %s: scheduled in cycle %0d, due in %0d", write_text(variant), cycle, seen + 1));
+    if (variant > 0 && seen != expiry_anchor + expiry_lead)
+      fail($sformatf("%s: first timeout report %0d cycles after the last answer, %0d in the test without a write",
+                     write_text(variant), seen - expiry_anchor, expiry_lead));
+    expect_lane_timeouts();
+    model_ending(0, 1, 0, 0, short_hard);
+    st_lane_fail = 1'b1;
+  endfunction
+
+  function automatic void end_write(int variant);
+    string what;
+    int last;
+    int expected;
+    int core;
+    what = write_text(variant);
+    check_one_per_cycle(what);
+    if (report_cycles.size() != timeout_reports)
+      fail($sformatf("%s: %0d timeout reports by cycle %0d, expected %0d", what, report_cycles.size(), cycle, timeout_reports));
+    last = reports_seen[reports_seen.size() - 1];
+
+    // the lane reported last, from the test without a write
+    if (variant == 0) begin
+      expiry_lead = first_timeout_report - expiry_anchor;
+      expiry_reports = timeout_reports;
+      expiry_core = (last >> 8) & 63;
+      expiry_lane = lane_of_core(expiry_core);
+      $display("%s: lane %0d reported last, %0d reports from %0d cycles after the last answer", what, expiry_lane, expiry_reports, expiry_lead);
+      queue_close(what);
+      return;
+    end
+
+    expected = report_code(2, expiry_core, pattern_of(votes));
+    if (last != expected) fail($sformatf("%s: last timeout report %s, expected %s", what, report_text(last), report_text(expected)));
+    if (variant == 4) begin
+      core = outside_core();
+      model_write(ADDR_LANE_CORE + expiry_lane, core);
+      if (reg_lane_core[expiry_lane] != core || st_write_rejected) fail({"bench: ", what, ": write not taken by the model"});
+    end else if (reg_lane_core[expiry_lane] != expiry_core || !st_write_rejected) begin
+      fail({"bench: ", what, ": write not dropped by the model"});
+    end
+    queue_close(what);
+    void'(queue_read(ADDR_LANE_CORE + expiry_lane, CHECK_VALUE, what, 64'(reg_lane_core[expiry_lane])));
+
+    // back to the lane's own core
+    if (variant == 4) queue_write(ADDR_LANE_CORE + expiry_lane, expiry_core);
+    else queue_write(ADDR_STATUS, 16'h0080);
+    void'(queue_read(ADDR_STATUS, CHECK_MODEL, {what, ", after the write"}));
+  endfunction
+
   function automatic void serve_request();
     int a;
     int b;
@@ -2660,6 +2771,9 @@ module bitonto_itc_tb;
       REQ_AFTER_ACT: after_act(a, b);
       REQ_AFTER_END: after_end(a);
       REQ_WRITE: queue_write(a, b);
+      REQ_WRITE_PLAN: plan_write(a);
+      REQ_WRITE_ACT: act_write(a, b);
+      REQ_WRITE_END: end_write(a);
       default: begin
         discard_router();
         freeze_responses = 1'b0;
@@ -2793,6 +2907,28 @@ module bitonto_itc_tb;
     ask(REQ_FINISH);
   endtask
 
+  task automatic run_expiry_write();
+    int seen;
+    ask(REQ_PROGRAM, 6, 1);
+    ask(REQ_LIMIT, 0, 100);
+    for (int variant = 0; variant < 5; variant++) begin
+      ask(REQ_START, variant % 4);
+      hold(UNTIL_IDLE, 0, "starting a short test");
+      if (!test_active) fail("bench: start of a short test not modelled");
+      hold(UNTIL_SENT, test_total, "waiting for stimulus");
+      ask(REQ_ANSWER, SCENE_LEAD);
+      hold(UNTIL_IDLE, 0, "answering");
+      ask(REQ_WRITE_PLAN, variant);
+      hold(UNTIL_REPORT, 0, "waiting for the first timeout report");
+      seen = first_timeout_report;
+      ask(REQ_WRITE_ACT, variant, seen);
+      hold(UNTIL_CYCLE, seen + LANES + 24, "waiting for the timeout reports");
+      ask(REQ_WRITE_END, variant);
+      hold(UNTIL_IDLE, 0, write_text(variant));
+    end
+    ask(REQ_FINISH);
+  endtask
+
   task automatic run_two_endings();
     logic [15:0] status;
     int scene;
@@ -2912,6 +3048,7 @@ module bitonto_itc_tb;
         "expiry_flits": run_expiry_flits();
         "after_expiry": run_after_expiry();
         "two_endings": run_two_endings();
+        "expiry_write": run_expiry_write();
         "stale_decode": run_stale_decode();
         default: fail({"unknown test ", tests[i]});
       endcase
