@@ -317,7 +317,9 @@ bit LANES+1 seed bank 1 and bit LANES+2 the signature memory.
 The test registers are GROUP, LENGTH, PATTERNS, SEED_BASE, SIGNATURE_BASE,
 THRESHOLD, WATCHDOG, HARD_LIMIT, REPORT_MASK (from release 1.2) and LANE_CORE. They and the seeds and
 signatures can be written only while no test runs. A write to any of them
-during a test is dropped and sets STATUS.write_rejected. The LANE_CORE values
+during a test is dropped and sets STATUS.write_rejected. The test registers
+also stay closed after a watchdog or hard-limit expiry until its fault reports
+have left (see Watchdog). The LANE_CORE values
 must differ. Where two lanes hold the same core number, that core's responses
 go to the lower lane and the higher lane times out.
 
@@ -363,7 +365,8 @@ STATUS
    * - 7
      - write_rejected
      - sticky
-     - a write to a seed, signature or test register came during a test
+     - a write to a seed, signature or test register came during a test, or
+       to a test register while an expired test's reports were leaving
    * - 8
      - read_dropped
      - sticky
@@ -532,13 +535,13 @@ The test ends at the edge at which a counter reaches its limit. STATUS.running
 is cleared and STATUS.aborted set at that edge, and votes in flight, queued
 stimulus and later responses are handled as at an abort. The kind 2 reports,
 and any report that was already waiting, are then sent one per cycle. Until
-the last of them has left, a start is rejected, including one that takes
-effect at the edge that registers the last report on ``fault_valid``.
-CONTROL.abort then does nothing, and a rising edge of ``mbist_start`` starts
-its BIST run without setting STATUS.bist_abort or discarding a report. A
-write to LANE_CORE j in that time is taken, since no test runs, and a report
-of lane j that has not yet left carries the new core number. The control
-processor must therefore not write LANE_CORE until the reports have left.
+the last of them has left, a start is rejected and a write to a test register
+is dropped and sets STATUS.write_rejected, including one that takes effect at
+the edge that registers the last report on ``fault_valid``. Every report
+therefore carries the LANE_CORE value that its lane held during the test.
+Seeds and signatures can be written in that time. CONTROL.abort does nothing,
+and a rising edge of ``mbist_start`` starts its BIST run without setting
+STATUS.bist_abort or discarding a report.
 
 Abort
 ~~~~~

@@ -24,8 +24,8 @@ block samples at the next rising edge, so no model races the design. A cycle
 is the clock period that begins at a rising edge, and a flit is said to be in
 cycle c when it is on the port during that cycle.
 
-The four end-of-test runs (``expiry_flits``, ``after_expiry``,
-``two_endings`` and ``stale_decode``) count edges instead. Edge c is the
+The five end-of-test runs (``expiry_flits``, ``after_expiry``,
+``expiry_write``, ``two_endings`` and ``stale_decode``) count edges instead. Edge c is the
 rising edge after the falling edge at which the bench's cycle count becomes c.
 An input driven at that falling edge is sampled at edge c, and an output
 registered at edge c is seen in cycle c+1. By the interface, a register write driven in cycle c therefore takes
@@ -243,6 +243,18 @@ of Verilator time on the RTL.
        at the edge after the last report must be accepted, and its test
        must end with STATUS.done alone.
      - 
+   * - expiry_write
+     - LENGTH 6, one pattern and WATCHDOG 100. Every lane answers slices 0
+       to 5 and lane LANES-1 every slice, so the other lanes time out. A
+       first test without a write gives the lane reported last, the number
+       of kind 2 reports and the edge of the first. Then a write of 63 to
+       that lane's LANE_CORE takes effect one edge before the first report,
+       at the first report and at the last report. Each must be dropped and
+       set STATUS.write_rejected, and the last report must carry the lane's
+       own core. The same write one edge after the last report must be
+       taken and set no write_rejected. Sign-off runs it in one entry with
+       ``after_expiry``, because the bench takes at most 12 entries.
+     - 
    * - two_endings
      - An abort is swept across the natural end, counted from the sampling
        edge of the last response. It must leave STATUS.done alone from the
@@ -353,6 +365,13 @@ Not checked
   end-of-test runs are written for any LANES from 5 up.
 - A start that takes effect at the edge that registers the last kind 2
   report on ``fault_valid``, which the interface rejects.
+- A write to a test register other than LANE_CORE, and seed or signature
+  writes, while an expiry's reports leave, and the same window after a
+  HARD_LIMIT expiry. The register model's window counts only the expiry's
+  own kind 2 reports, not a report already waiting at the expiry.
+- The edge of the first kind 2 report in ``expiry_write`` is measured on the
+  design itself in its first test, so that run checks only that the edge
+  stays the same from test to test.
 - A CONTROL write that changes the tag bits without a start.
 - Unknown values on outputs, when the bench runs in a two-state simulator.
 

@@ -134,6 +134,7 @@ module sequencer #(
   logic             seed_write;
   logic             signature_write;
   logic             test_register;
+  logic             test_busy;
   logic             test_write;
   logic             reply_queued;
   logic             reply_busy;
@@ -166,8 +167,10 @@ module sequencer #(
   assign signature_write = cfg_write && cfg_addr[9:8] == 2'b10;
   assign test_register = (cfg_addr >= ADDR_GROUP && cfg_addr <= ADDR_HARD_LIMIT)
                          || (cfg_addr >= ADDR_LANE_CORE && cfg_addr < ADDR_LANE_CORE + 10'(LANES));
-  assign test_write = cfg_write && !running;
-  assign start = start_write && !running && !any_pending && !bist_busy && seeds_loaded && signatures_loaded
+  // test registers stay closed until an expired test's reports have left, because a report reads LANE_CORE
+  assign test_busy = running || any_pending;
+  assign test_write = cfg_write && !test_busy;
+  assign start = start_write && !test_busy && !bist_busy && seeds_loaded && signatures_loaded
                  && length >= 10'd4;
 
   // an expiry or the natural end wins over an abort at the same edge
@@ -433,7 +436,7 @@ module sequencer #(
     flag_set[ABORTED] = abort_now || expire;
     flag_set[BIST_ABORT] = abort_now && bist_start;
     flag_set[START_REJECTED] = start_write && !start;
-    flag_set[WRITE_REJECTED] = running && (seed_write || signature_write || (cfg_write && test_register));
+    flag_set[WRITE_REJECTED] = (running && (seed_write || signature_write)) || (test_busy && cfg_write && test_register);
     flag_set[READ_DROPPED] = cfg_read && reply_busy;
     flag_set[SILENT_TIMEOUT] = expire && silent;
     flag_set[SIGNATURE_FAIL] = fault_valid && fault_kind == KIND_SIGNATURE && !start;

@@ -1,6 +1,6 @@
 --- a/tb/bitonto_itc_tb.sv
 +++ b/tb/bitonto_itc_tb.sv
-@@ -44,11 +44,13 @@
+@@ -45,11 +45,13 @@
    localparam int ADDR_STALE_COUNT = 'h30C;
    localparam int ADDR_OUTSIDE_COUNT = 'h30D;
    localparam int ADDR_PROTOCOL_COUNT = 'h30E;
@@ -14,7 +14,7 @@
    localparam logic [15:0] STATUS_CLEARABLE = 16'h9FF2;
  
    localparam int CASE_BASIC = 0;
-@@ -318,6 +320,7 @@
+@@ -323,6 +325,7 @@
    int reports_close_cycle = 0;
    int reports_seen [$];
    int extra_reports [$];
@@ -22,7 +22,7 @@
    int first_timeout_report = -1;
    int report_cycles [$];
  
-@@ -330,6 +333,7 @@
+@@ -335,6 +338,7 @@
    int reg_threshold = 0;
    int reg_watchdog = WATCHDOG_RESET;
    int reg_hard_limit = HARD_LIMIT_RESET;
@@ -30,7 +30,7 @@
    int reg_lane_core [LANES] = '{default: 0};
    int expected_disagree [LANES] = '{default: 0};
    int disagree_offset [LANES] = '{default: 0};
-@@ -680,6 +684,7 @@
+@@ -692,6 +696,7 @@
        ADDR_STALE_COUNT: return 64'(expected_stale);
        ADDR_OUTSIDE_COUNT: return 64'(expected_outside);
        ADDR_PROTOCOL_COUNT: return 64'(expected_protocol);
@@ -38,7 +38,7 @@
        default: return 64'd0;
      endcase
    endfunction
-@@ -715,6 +720,7 @@
+@@ -727,6 +732,7 @@
      reg_threshold = 0;
      reg_watchdog = WATCHDOG_RESET;
      reg_hard_limit = HARD_LIMIT_RESET;
@@ -46,15 +46,15 @@
      for (int j = 0; j < LANES; j++) begin
        reg_lane_core[j] = j;
        expected_disagree[j] = 0;
-@@ -763,6 +769,7 @@
+@@ -776,6 +782,7 @@
      extra_reports.delete();
      report_cycles.delete();
      test_end_edge = -1;
 +    test_report_mask = reg_report_mask;
      first_timeout_report = -1;
+     timeout_reports = 0;
      reports_open = 1'b1;
-     grace_left = 0;
-@@ -790,7 +797,7 @@
+@@ -812,7 +819,7 @@
  
    function automatic void model_write(int address, logic [127:0] value);
      bit test_register;
@@ -63,7 +63,7 @@
                      (address >= ADDR_LANE_CORE && address < ADDR_LANE_CORE + LANES);
      if (address < ADDR_SIGNATURE) begin
        if (test_active) st_write_rejected = 1'b1;
-@@ -822,6 +829,7 @@
+@@ -845,6 +852,7 @@
          ADDR_STALE_COUNT: expected_stale = 0;
          ADDR_OUTSIDE_COUNT: expected_outside = 0;
          ADDR_PROTOCOL_COUNT: expected_protocol = 0;
@@ -71,7 +71,7 @@
          default: if (address >= ADDR_LANE_CORE && address < ADDR_LANE_CORE + LANES) reg_lane_core[address - ADDR_LANE_CORE] = int'(value[5:0]);
        endcase
      end
-@@ -879,16 +887,26 @@
+@@ -902,16 +910,26 @@
      endcase
    endfunction
  
@@ -100,7 +100,7 @@
      seen = reports_seen;
      expected.sort();
      seen.sort();
-@@ -1032,6 +1050,7 @@
+@@ -1055,6 +1073,7 @@
      if (!reports_open && cycle > reports_close_cycle) fail($sformatf("fault report %s outside a test", report_text(code)));
      if (fault_kind == 2'd1 && fault_core != 6'd0) fail($sformatf("signature report %s names a core", report_text(code)));
      if (fault_kind != 2'd1 && lane_of_core(int'(fault_core)) < 0) fail($sformatf("fault report %s names a core of no lane", report_text(code)));
@@ -108,7 +108,7 @@
      if (fault_pattern != 8'd255 && int'(fault_pattern) >= test_patterns) fail($sformatf("fault report %s names a pattern beyond the test", report_text(code)));
      foreach (reports_seen[i]) begin
        if (fault_kind == 2'd1 && reports_seen[i] == code) fail($sformatf("signature report %s sent twice", report_text(code)));
-@@ -1571,6 +1590,38 @@
+@@ -1594,6 +1613,38 @@
      wait_cp();
    endtask
  
@@ -147,7 +147,7 @@
    // an ended test whose reports and status bits the caller has set
    task automatic close_test(string what);
      wait_cycles(16);
-@@ -1834,6 +1885,10 @@
+@@ -1858,6 +1909,10 @@
        write_reg(address, 128'h5A_5A5A);
        check_reg(address, "register written with a pattern");
      end
@@ -158,7 +158,7 @@
      for (int j = 0; j < LANES; j++) write_reg(ADDR_LANE_CORE + j, 128'hFFFF_FFC0 | (63 - 5 * j));
  
      // read-only registers ignore writes
-@@ -1938,6 +1993,7 @@
+@@ -1962,6 +2017,7 @@
      write_reg(ADDR_THRESHOLD, 7);
      write_reg(ADDR_WATCHDOG, 1);
      write_reg(ADDR_HARD_LIMIT, 1);
@@ -166,7 +166,7 @@
      write_reg(ADDR_LANE_CORE, 63);
      check_reg(ADDR_STATUS, "test registers written during a test");
      clear_sticky(16'h0080);
-@@ -2021,6 +2077,7 @@
+@@ -2045,6 +2101,7 @@
      logic [63:0] value;
      int last;
      program_case(CASE_BASIC, PROGRAM_REGISTERS | PROGRAM_STORES);
@@ -174,7 +174,7 @@
      begin_test(CASE_BASIC, 1);
      wait_votes(20);
  
-@@ -2067,7 +2124,9 @@
+@@ -2091,7 +2148,9 @@
  
      // a reset pulse shorter than a cycle
      write_reg(ADDR_GROUP, 9);
@@ -184,7 +184,7 @@
      wait_cp();
      assert_reset(0, 1'b1);
      wait_reset_done();
-@@ -2188,10 +2247,12 @@
+@@ -2212,10 +2271,12 @@
      // BIST between load and start, with a seed and a signature written in the two flits after noc_rx_stop
      // and a second rising edge of mbist_start
      program_case(CASE_BASIC, PROGRAM_REGISTERS | PROGRAM_STORES);
@@ -197,7 +197,7 @@
      prepare_case(CASE_BASIC);
      write_reg(ADDR_CONTROL, 1 | (1 << 2));
      check_reg(ADDR_STATUS, "start after BIST");
-@@ -2230,6 +2291,7 @@
+@@ -2254,6 +2315,7 @@
      wait_router_idle();
      macro(OP_COUNTERS, 0, 0, 0, "BIST in mid-test");
      check_reg(ADDR_MBIST_RESULT, "after BIST in mid-test");
@@ -205,7 +205,7 @@
  
      // reset in mid-run, then a test and a full run
      // mbist_start stays high through the reset, which must not start a run because the pin register resets to 1.
-@@ -2241,6 +2303,7 @@
+@@ -2265,6 +2327,7 @@
      mbist_level = 1'b0;
      check_reg(ADDR_MBIST_RESULT, "after a reset in mid-run");
      check_reg(ADDR_STATUS, "after a reset in mid-run");
@@ -213,7 +213,7 @@
      program_case(CASE_BASIC, PROGRAM_REGISTERS | PROGRAM_STORES);
      begin_test(CASE_BASIC, 3);
      finish_test("test after a reset in mid-run");
-@@ -2854,6 +2917,247 @@
+@@ -2990,6 +3053,247 @@
      ask(REQ_FINISH);
    endtask
  
@@ -461,9 +461,9 @@
    // the block and the bench back to their state after reset, between the tests of one run
    task automatic restart();
      wait_cp();
-@@ -2913,6 +3217,8 @@
-         "after_expiry": run_after_expiry();
+@@ -3050,6 +3354,8 @@
          "two_endings": run_two_endings();
+         "expiry_write": run_expiry_write();
          "stale_decode": run_stale_decode();
 +        "mask": run_mask();
 +        "mask_reports": run_mask_reports();

@@ -16,15 +16,15 @@
    logic             seeds_loaded;
    logic             signatures_loaded;
    logic [15:0]      flags;
-@@ -165,6 +167,7 @@
+@@ -166,6 +168,7 @@
    assign seed_write = cfg_write && !cfg_addr[9];
    assign signature_write = cfg_write && cfg_addr[9:8] == 2'b10;
    assign test_register = (cfg_addr >= ADDR_GROUP && cfg_addr <= ADDR_HARD_LIMIT)
 +                         || cfg_addr == ADDR_REPORT_MASK
                           || (cfg_addr >= ADDR_LANE_CORE && cfg_addr < ADDR_LANE_CORE + 10'(LANES));
-   assign test_write = cfg_write && !running;
-   assign start = start_write && !running && !any_pending && !bist_busy && seeds_loaded && signatures_loaded
-@@ -197,6 +200,7 @@
+   // test registers stay closed until an expired test's reports have left, because a report reads LANE_CORE
+   assign test_busy = running || any_pending;
+@@ -200,6 +203,7 @@
        threshold <= '0;
        watchdog <= 24'd65536;
        hard_limit <= 24'd1048576;
@@ -32,7 +32,7 @@
        for (int j = 0; j < LANES; j++) begin
          lane_core[j*6 +: 6] <= 6'(j);
        end
-@@ -228,6 +232,9 @@
+@@ -231,6 +235,9 @@
        if (test_write && cfg_addr == ADDR_HARD_LIMIT) begin
          hard_limit <= cfg_data;
        end
@@ -42,7 +42,7 @@
        for (int j = 0; j < LANES; j++) begin
          if (test_write && cfg_addr == ADDR_LANE_CORE + 10'(j)) begin
            lane_core[j*6 +: 6] <= cfg_data[5:0];
-@@ -339,7 +346,7 @@
+@@ -342,7 +349,7 @@
        protocol_pending <= '0;
      end else begin
        signature_pending <= mismatch && running;
@@ -51,7 +51,7 @@
        timeout_pending <= (timeout_pending & ~timeout_grant) | (lane_pending & {LANES{expire && !silent}});
        protocol_pending <= (protocol_pending & ~protocol_grant) | protocol_new;
      end
-@@ -485,6 +492,7 @@
+@@ -488,6 +495,7 @@
        ADDR_DROP_COUNT: read_value = 24'(drop_count[0]);
        ADDR_DROP_COUNT + 10'd1: read_value = 24'(drop_count[1]);
        ADDR_DROP_COUNT + 10'd2: read_value = 24'(drop_count[2]);
