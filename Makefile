@@ -157,11 +157,11 @@ build/eco/bitonto_itc.odb: build/stamps/eco.sum
 	time THREADS=$(THREADS) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null
 	grep -h '^eco:' $(@D)/eco_clock.log $(@D)/eco.log
 
-# full sign-off of the ECO database, followed by the own checks on its netlist
+# placed timing, then full sign-off of the ECO database and the own checks on its netlist
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: build/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
+signoff: build/place/placed.odb build/place/timing_func.rpt build/place/timing_bist.rpt build/eco/bitonto_itc.odb build/kit/fakeram_256x64.lib
 	status=0; own=pass; \
 	signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc -j $(THREADS) $(SIGNOFF_ARGS) | tee build/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks reset-x-netlist DESIGN_DB=build/eco/bitonto_itc.odb || own=fail; \
