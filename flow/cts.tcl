@@ -161,11 +161,20 @@ proc size_leaf_buffers {window} {
         }
       }
     }
+    # Once other leaves have changed size, a leaf can find every size over the first tree's worst slew,
+    # and it then goes back to the first tree's size, which the window is measured from.
+    set restored {}
     foreach inst $outside {
-      $inst swapMaster [lindex [dict get $best $inst] 1]
+      if {[dict exists $best $inst]} {
+        $inst swapMaster [lindex [dict get $best $inst] 1]
+      } else {
+        $inst swapMaster $original
+        lappend restored [$inst getName]
+      }
     }
     estimate_parasitics -placement
-    puts "cts: leaf sizing round $round, [llength $outside] leaves outside the window tried again"
+    puts "cts: leaf sizing round $round, [llength $outside] leaves outside the window tried again,\
+      [llength $restored] over the slew bound at every size and restored: $restored"
   }
 
   set resized {}
