@@ -296,7 +296,32 @@ the same figures), in ps. Runs before the clock tree use ideal clocks.
      - 0 (drc, lvs and routing pass)
      - 9,239.5
      - r25_eco_view.rst
+   * - r26
+     - 9
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty folder at
+       9e02f58, RTL with test registers closed while an expiry's reports
+       leave: stopped in the clock-tree stage (second leaf-sizing round,
+       a leaf with no size inside the slew bound); placed setup +69.8 ps
+     - +69.8 (placed)
+     - 0.0
+     - -11.0 (placed, ideal clocks)
+     -
+     -
+     - 8,582 (synthesis)
+     - r27_clean_build.rst
+   * - r27
+     - 9
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty folder at
+       afdaec7 (leaf restore in the clock-tree stage): SIGNOFF PASS, 28
+       passed, own checks pass; drop VDD 1.45%, VSS 1.31%, power 76.98 mW
+     - +18.0 (sign-off, ECO database)
+     - 0.0
+     - +3.01 at FF
+     - 0
+     - 0 (drc, lvs and routing pass)
+     - 9,233.1
+     - r27_clean_build.rst
 
 ``signoff.csv`` holds the main figures of the last full sign-off run that
-passed (run r25), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is
+passed (run r27), written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); it is
 generated and is not edited by hand.
