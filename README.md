@@ -14,24 +14,20 @@ with LANES + 3 SRAM macros. The RTL is SystemVerilog, synthesis is
 OpenROAD-flow-scripts, and the floorplan, pins, power grid, scan and
 placement are the project's own OpenROAD stages.
 
-![routed layout, final database of run r25](runs/r25_routed.png)
+![routed layout, final database of run r27](runs/r27_routed.png)
 
 ## State of the block
 
-The RTL after release 1.1 ends every test once, at the edge of its abort,
-BIST start, watchdog or hard-limit expiry or natural end (doc/interface.rst,
-sections Watchdog, Abort and Endings at one edge). That repair was laid out
-again from synthesis in run r24 (runs/r24_test_endings.rst), whose sign-off
-failed setup at SS by 5.6 ps and clock slew at TT (118.2 ps). Run r25
-(runs/r25_eco_view.rst) built again from the clock tree on run r24's
-placement with both causes repaired: the clock-tree stage moves registers
-off trunk nets, and the ECO stage counts the port budgets from a register
-that matches sign-off's. Its sign-off gave **SIGNOFF PASS** (28 passed) and
-every own check passed, so the block with the repaired RTL is signed off.
-signoff/pending is empty. Run r25 is not one build of one commit from an
-empty folder: its synthesis, floorplan and placement are run r24's, and
-its stages ran at two commits (Targets and results). A full build of the
-current commit from an empty folder has not been run.
+The block is signed off. Run r27 (runs/r27_clean_build.rst), one `make
+signoff SIGNOFF_ARGS=--record` in a fresh clone of commit afdaec7 with an
+empty build folder, ran every stage from synthesis through the ECO and
+gave **SIGNOFF PASS** (28 passed) with every own check passing.
+signoff/pending is empty. Its RTL ends every test once, at the edge of its
+abort, BIST start, watchdog or hard-limit expiry or natural end, and keeps
+the test registers closed until an expired test's fault reports have left
+(doc/interface.rst, sections Watchdog, Abort and Endings at one edge).
+Run r26, the same command at commit 9e02f58, stopped in the clock-tree
+stage, which commit afdaec7 repaired.
 
 Release 1.2, the test register REPORT_MASK (0x30F) as a functional ECO, is
 **not done**. Its ECO on release 1.1's routed database did not finish
@@ -48,35 +44,30 @@ model tests and bench on copies.
 
 ## Targets and results
 
-Each figure names the run that made it (runs/) and the commit of its files.
-Run r25 is the clock-tree, route, final, ECO and sign-off stages of
-`make signoff SIGNOFF_ARGS=--record` at commits fae7aaf (tree and route) and
-544b0cb (from the final stage on), on the synthesis, floorplan and placement
-of run r24, which built them from an empty folder at commit 7551e69. Every
-figure below is from its sign-off (SIGNOFF PASS, 28 passed, own checks
-passing) unless the row says otherwise. Release 1.1 (commit c41e269, run
-r22) was signed off with the RTL before the repair.
+Each figure names the run that made it (runs/). Every figure of run r27 is
+from its sign-off (SIGNOFF PASS, 28 passed, own checks passing) unless the
+row says otherwise. Later commits change documents and run records only.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | setup WNS +7.8 ps at SS (`noc_rx_data[89]` to `u_ingress/rx_data[89]`); hold WNS +3.09 ps at FF, +5.4 ps at TT, +4.8 ps at SS | r25 |
-| clock, shift | 10 ns | setup +2,238.6 ps at SS, hold +3.09 ps at FF | r25 |
-| clock port skew | at most 47.15 ps | 44.0 ps at FF, 35.8 ps at SS, none of 612 port registers over | r25 |
-| clock slew | 60 ps | 49.3 ps at TT, none of 9,166 register clock pins over | r25 |
-| placed setup, 5% of the period | at least -47 ps at SS | not measured in runs r24 and r25 (`make signoff` writes no place-stage timing report); +77.4 ps on the RTL before the repair | r21, r22 |
-| NoC port budget | 613 ps in and out | inputs +7.8 ps setup at SS (`noc_rx_data[89]`), +16.4 ps hold at FF; outputs +130.9 ps and +44.4 ps (flat, func, `probes/integration/figures.sh` on the ECO database) | r25 |
-| fault sideband budget | 425 ps out | +314.6 ps setup at SS, +49.5 ps hold at FF (the same probe) | r25 |
-| sustained vote rate | one slice every LANES cycles | 9 cycles a slice (LANES 9) | r25 bench |
-| backlog drain | one slice a cycle | 1 cycle a slice | r25 bench |
-| power, drain window at SS | not bounded | 77.0 mW, of which the macros 35.9 mW (stated estimates 31.5 mW); an estimate | r25 |
-| static IR drop | 2.4% per rail at the peak, 3% at 1.25 times | VDD 1.31%, VSS 1.30% (sign-off); own map 1.638% and 1.619% at 1.25 times | r25 |
-| slew | Liberty's 320 ps | worst 291.8 ps at FF, no pin over | r25 |
-| outline | die at most 57,000 um2 | 188.464 x 301.542 um, 56,830 um2 | r25 |
-| DRC, LVS, routing | clean | drc, lvs and routing pass (0 router violations); sign-off's deck ran on 118 of the die's 589 windows | r25 |
-| SLVT share | at most 35% of cells | 17.3% of 63,673 cells | r25 |
-| utilization | 48% at the floorplan | 47.8% at the floorplan, 49.4% of the core after routing (cells and macros) | r25 |
-| cells | about 52,000 | 58,609 at synthesis at LANES 9 (12.7% over) | r24 |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | all 12 runs pass; lines 99.05%, branches 98.25%, mutants 30 of 30 and 20 of 20; gatesim 24 of 24 on the synthesis and ECO netlists | r25 |
+| clock, func and bist | 943 ps, setup uncertainty 28 ps, hold 8 ps | setup WNS +18.0 ps at SS (`noc_rx_data[115]` to `u_ingress/rx_data[115]`); hold WNS +3.01 ps at FF, +8.8 ps at TT, +11.1 ps at SS | r27 |
+| clock, shift | 10 ns | setup +2,695.9 ps at SS, hold +3.01 ps at FF | r27 |
+| clock port skew | at most 47.15 ps | 44.5 ps at FF, 38.2 ps at SS, none of 611 port registers over | r27 |
+| clock slew | 60 ps | 51.2 ps at TT, none of 9,166 register clock pins over | r27 |
+| placed setup, 5% of the period | at least -47 ps at SS | +69.8 ps, TNS 0 (`build/place/timing_func.rpt`, ideal clocks) | r27 |
+| NoC port budget | 613 ps in and out | inputs +18.0 ps setup at SS (`noc_rx_data[115]`), +30.2 ps hold at FF; outputs +126.4 ps and +39.0 ps (flat, func, `probes/integration/figures.sh` on the ECO database) | r27 |
+| fault sideband budget | 425 ps out | +264.8 ps setup at SS, +47.2 ps hold at FF (the same probe) | r27 |
+| sustained vote rate | one slice every LANES cycles | 9 cycles a slice (LANES 9) | r27 bench |
+| backlog drain | one slice a cycle | 1 cycle a slice | r27 bench |
+| power, drain window at SS | not bounded | 76.98 mW, of which the macros 35.8 mW (stated estimates 31.5 mW); an estimate | r27 |
+| static IR drop | 2.4% per rail at the peak, 3% at 1.25 times | VDD 1.45%, VSS 1.31% (sign-off); own map 1.811% and 1.642% at 1.25 times | r27 |
+| slew | Liberty's 320 ps | worst 296.1 ps at SS, no pin over | r27 |
+| outline | die at most 57,000 um2 | 188.464 x 301.542 um, 56,830 um2 | r27 |
+| DRC, LVS, routing | clean | drc, lvs and routing pass (0 router violations); sign-off's deck ran on 118 of the die's 589 windows | r27 |
+| SLVT share | at most 35% of cells | 16.9% of 63,866 cells | r27 |
+| utilization | 48% at the floorplan | 47.8% at the floorplan, 49.0% of the core after the ECO (sign-off's cell area and the macros) | r27 |
+| cells | about 52,000 | 58,641 at synthesis at LANES 9 (12.8% over) | r27 |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | all 12 entries pass (13 runs); lines 99.05%, branches 98.25%, mutants 30 of 30 and 20 of 20; gatesim 24 of 24 on the synthesis and ECO netlists | r27 |
 
 ### Power and area
 
@@ -112,7 +103,7 @@ The detailed route needs up to 35 GB, so a full build must run alone on
 this machine. The block is flat, so no flat-timing script across levels is
 needed.
 
-**Since release 1.0.1** the files carry these changes (runs r20 to r25):
+**Since release 1.0.1** the files carry these changes (runs r20 to r27):
 
 - the clock-tree stage stitches the scan chains again once the tree exists,
   leaf by leaf, keeping each chain's ports, end flops and length
@@ -138,15 +129,23 @@ needed.
 - the clock-tree stage moves every register that the tree builder leaves
   on a net driving tree buffers to a leaf net, and the ECO stage runs in
   two sessions, counting the port budgets from one register that matches
-  sign-off's SS and FF registers (run r25).
+  sign-off's SS and FF registers (run r25);
+- the sequencer refuses test-register writes and starts while any fault
+  report of an expired test is pending, so a kind 2 report names the core
+  of the test (bench run `expiry_write`), and the clock-tree stage gives a
+  leaf that no size keeps within the slew bound back its BUFx12 (runs r26
+  and r27);
+- `make signoff` writes the placed timing reports (run r27).
 
-**After run r25**: the hand-off views were built from run r25's ECO
-database and read back within 0.5 ps of its sign-off (largest difference
-0.000 ps in 9 modes and corners). No release note names the repaired RTL
-yet, and no release run (`--release`) was made of it. Release 1.2's
-report-mask ECO stays open (State of the block). The port registers near
-the SRAM clock leads still come out of routing up to 69 ps from the mean,
-and the ECO stage's clock swaps bring them within the limit (44.0 ps).
+**After run r27**: the hand-off views were built from run r27's ECO
+database and read back within 0.5 ps of its sign-off (largest difference 0.000 ps in
+9 modes and corners). No release
+note names the RTL after release 1.1 yet, and no release run (`--release`)
+was made of it. Release 1.2's report-mask ECO stays open (State of the
+block). The port registers near the SRAM clock leads still come out of
+routing up to 59.9 ps from the mean (run r25: 69.1 ps), and the ECO stage's
+clock swaps bring them within the limit (44.5 ps). No second build of
+commit afdaec7 was made.
 
 **Open after run r22**, listed with their figures in runs/r22_leaf_sizing.rst:
 
@@ -174,7 +173,7 @@ the protocol models.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: model tests and generated cases, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset run and BIST fault check of the RTL, synthesis, floorplan and placement, then side by side the floorplan check, the bump-map check, the scan flush, the Vt mix, the four-state reset run of the placed netlist, every own check on a damaged input, and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS, sign-off's extraction and timing of the final database (`--only parasitics,slack`), the threshold-voltage ECO on those parasitics, `signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc` on its database, then the own checks on its netlist and the IR map, ending in a `VERDICT` line (outside CI) |
+| `make signoff` | the whole flow to GDS with the placed timing reports, sign-off's extraction and timing of the final database (`--only parasitics,slack`), the threshold-voltage ECO on those parasitics, `signoff run signoff/bitonto_itc.toml -D stage=eco/bitonto_itc` on its database, then the own checks on its netlist and the IR map, ending in a `VERDICT` line (outside CI) |
 | `make report-mask-check` | the report-mask patches applied to copies, their model tests and `signoff run signoff/bitonto_itc_report_mask.toml --only lock,design,bench` (outside CI) |
 | `make eco` | the scripted ECO on the routed database, which swaps cells between threshold-voltage flavours and routes nothing |
 | `make handoff` | the hand-off views of the database that the last sign-off run read: GDS, abstract LEF, Liberty models of the func mode at SS, FF and TT, netlists, SPEF and an SDC for each mode and corner, each loaded once in OpenROAD or sta, with the SDCs read back against sign-off's slack (run it after `make signoff`) |
