@@ -79,7 +79,9 @@ tried on all leaves at once, with the wires estimated again in full, since
 the estimate that follows one swapMaster moved other trees by 5 ps and did
 not return when the swap was undone. The leaves that the final mix puts
 outside the window, because a smaller leaf loads its parent net less, are
-tried again at every size, twice. On run r21's placement 574 of the 700
+tried again at every size, twice. A leaf that is then over the slew bound
+at every size goes back to BUFx12 (one leaf on run r27's placement,
+``clkbuf_leaf_29_u_realign/bypass_clk``). On run r21's placement 574 of the 700
 leaves took a smaller buffer (201 BUFx5, 310 BUFx8, 44 BUFx10, 19 BUFx4f),
 the furthest leaf ended 4.4 ps from its first arrival, and the clock power
 on the flow's estimate at the end of the tree stage fell from 7.20 mW to

@@ -9,24 +9,12 @@ has one supply pair, VDD and VSS, which it takes from C4 bumps placed
 directly over it on its own M9 straps. The chip places the block, connects
 its signal pins from outside its outline, and routes nothing over it.
 
-The block is signed off. Run r22, one ``make signoff`` from an empty build
-folder at commit c41e269, ended with SIGNOFF PASS and every own check
-passing, and ``signoff/pending`` is empty. Against release 1.0.1 (runs r18
-and r19) its scan chains are stitched again by clock leaf after the tree,
-its tree buffers stand over the M5 strap pairs with their leaves sized to
-their loads, and global routing keeps more of M2 free. The views below are
-built from whichever database the last sign-off run read, and the figures
-in this document name the run that made them. The views and the read-back
-table are from run r22's ECO database and its sign-off run. The load,
-static drop, clock arrival, reference register, power and port slack
-tables are still those of run r21 (run r22's views loaded with no error), whose files differ from run r22's only in the leaf
-buffer sizes and the hold repairs; run r22's own figures for them are in
-its run record and the README. The outline and pin positions are from run
-r12, and run r22's abstract has the same size and number of signal pins.
-The RTL with the repaired test endings was signed off in run r25, whose
-hand-off views read back within 0.5 ps of its sign-off. This document's
-tables were not renewed from run r25; its drop, power, clock and port
-figures are in its run record and the README.
+The block is signed off. Run r27, one ``make signoff`` from an empty build
+folder at commit afdaec7, ended with SIGNOFF PASS and every own check
+passing, and ``signoff/pending`` is empty. The views below are built from
+the database that the last sign-off run read. Every table in this document
+is from run r27's ECO database, its sign-off run and its hand-off views,
+unless the table names another run.
 
 Views
 -----
@@ -36,7 +24,7 @@ signoff``. It takes the ECO database (``build/eco/bitonto_itc``) where one
 exists and the final database otherwise, and ``HANDOFF_STAGE`` selects
 another one. It stops unless the last sign-off run read exactly that
 database and GDS and the three mode SDCs, because the parasitics are that
-run's. On run r22's ECO database it took 16 minutes on 4 threads.
+run's. On run r27's ECO database it took 18 minutes on 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +65,7 @@ kit's cell LEFs. OpenSTA reads the logic netlist with the SPEF and the
 cell libraries of each corner and times it with ``constraints/func.sdc``,
 and each Liberty model is timed by OpenSTA under the one-instance top with
 the NoC and sideband budgets of ``func.sdc``. Each hand-off SDC is read
-back once, as described under Constraints. On run r21's ECO database every
+back once, as described under Constraints. On run r27's ECO database every
 view loaded:
 
 .. list-table::
@@ -85,22 +73,22 @@ view loaded:
    :widths: 25 75
 
    * - view
-     - result (run r21, ECO database)
+     - result (run r27, ECO database)
    * - abstract
-     - 188.032 x 300.851 um, class BLOCK, 624 signal pins, VDD pin with 49
+     - 188.464 x 301.542 um, class BLOCK, 624 signal pins, VDD pin with 49
        M8 and 31 M9 straps, VSS pin with 50 and 31
    * - ``bitonto_itc.v``
-     - 62,704 instances (12 macros, 3 tie cells), 64,864 nets, 624 ports
+     - 63,878 instances (12 macros, 3 tie cells), 66,027 nets, 624 ports
    * - ``bitonto_itc_physical.v``
-     - 935,343 instances (866,129 fill, 6,510 taps), 626 ports with VDD
+     - 938,931 instances (868,543 fill, 6,510 taps), 626 ports with VDD
        and VSS
    * - SPEF with netlist
-     - every driver that has a load annotated at each corner. The 762
+     - every driver that has a load annotated at each corner. The 773
        unannotated drivers load nothing: they are the dummy loads of the
        clock tree and the unread header inputs.
    * - ``constraints/func.sdc`` on netlist and SPEF
-     - setup 16.8 ps at SS and hold 3.1 ps at FF, where sign-off reported
-       16.1 ps and 3.15 ps (see below)
+     - setup 19.7 ps at SS and hold 3.0 ps at FF, where sign-off reported
+       18.0 ps and 3.01 ps (see below)
    * - hand-off SDCs on netlist and SPEF
      - all nine within 0.5 ps of sign-off's slack (table under Constraints)
    * - Liberty models
@@ -110,9 +98,9 @@ view loaded:
 The load check of the logic netlist runs in OpenSTA without the cell and
 macro LEFs. Without them ``func.sdc`` counts the SRAM clock pins into the
 mean register arrival, which sign-off leaves out, so it takes another
-reference register and reads setup 0.7 ps higher at SS. Read with the LEFs
+reference register and reads setup 1.7 ps higher at SS. Read with the LEFs
 in OpenROAD, as ``flow/handoff_sdc.tcl`` reads them, the same netlist, SPEF
-and ``func.sdc`` give sign-off's 16.085 ps and 3.150 ps and its reference
+and ``func.sdc`` give sign-off's 18.037 ps and 3.010 ps and its reference
 registers.
 
 Outline and pins
@@ -124,29 +112,25 @@ line of ``build/handoff/bitonto_itc.lef``, its pins are the ``PIN``
 sections there, and its bump sites are listed in ``flow/bump_map.csv``,
 whose header gives the die that the floorplan wrote.
 
-.. list-table:: Outline
+.. list-table:: Outline (run r27)
    :header-rows: 1
 
    * - figure
-     - run r12
-     - run r08 (earlier outline rule)
+     - value
    * - die (um)
-     - 188.032 x 300.851
-     - 208.125 x 333.000
+     - 188.464 x 301.542
    * - die area (um2), goal at most 57,000
-     - 56,570
-     - 69,306
+     - 56,830
    * - core (um)
-     - 184.032 x 295.920
-     - 184.032 x 295.920
+     - 184.464 x 295.920, lower-left corner at (1.728, 2.160)
    * - bump sites (VDD and VSS)
      - 24 (12 and 12)
-     - 28 (14 and 14)
 
-Run r12's outline and pin positions are measured on its placed database,
-and its bump sites are counted in its bump map. Run r13 built the same
-floorplan and placement from the same inputs (the same die and bump map,
-and the same placed wire length of 690,415 um).
+The outline, core and pin positions are measured on run r27's ECO database
+(``probes/integration/pins.py``), and the bump sites are counted in its
+bump map, which equals the committed ``flow/bump_map.csv``. The floorplan
+sizes the die from the synthesized cell area, so a change of the RTL can
+change it.
 
 The origin is the die's lower-left corner. The block is placed unrotated
 (R0), since in any other orientation its bump sites miss the chip's
@@ -163,27 +147,27 @@ checkerboard unless the die is a multiple of 50 um wide or high.
    * - ``noc_tx_*`` (284 pins)
      - south, M5
      - 0.24
-     - from 2 um east of the south-west corner (run r12: 1.97 to 69.89 um)
+     - from 2 um east of the south-west corner (run r27: 1.97 to 69.89 um)
    * - ``fault_*`` (17 pins)
      - south, M5
      - 0.24
-     - centred on the south edge (run r12: 91.97 to 95.81 um)
+     - centred on the south edge (run r27: 92.16 to 96.00 um)
    * - ``noc_rx_*`` (284 pins)
      - south, M5
      - 0.24
-     - ending 2 um west of the south-east corner (run r12: 117.84 to
-       185.76 um)
+     - ending 2 um west of the south-east corner (run r27: 118.27 to
+       186.19 um)
    * - ``scan_in[i]``, ``scan_out[i]``
      - west, M4
      - 0.48 within a pair
      - one pair in each sixteenth of the core height, in chain order from
-       the south (run r12: 11.38 to 289.30 um)
+       the south (run r27: 11.38 to 289.30 um)
    * - ``clk``, ``rst_n``, ``scan_mode``, ``scan_en``, ``mbist_start``,
        ``mbist_done``, ``mbist_fail``
      - west, M4
      - 0.96
      - in this order from the south, between the second and third scan pairs
-       (run r12: 35.76 to 41.52 um)
+       (run r27: 35.76 to 41.52 um)
 
 Each position runs from the first pin of the group to its last, taken at
 the pin's west edge on the south side and at its south edge on the west
@@ -258,22 +242,22 @@ polarity.
 
 The static drop limit of the specification is 3% per rail at 1.25 times
 the peak power, from the bumps to the cells. Sign-off measured the block
-alone on run r21's ECO database at the peak, with ideal supplies at the
+alone on run r27's ECO database at the peak, with ideal supplies at the
 bumps, and the IR map of the same database was taken at 1.25 times the
 load.
 
-.. list-table:: Static drop of the block alone (run r21, ECO database)
+.. list-table:: Static drop of the block alone (run r27, ECO database)
    :header-rows: 1
 
    * - rail
      - at the peak
      - at 1.25 times the load
    * - VDD
-     - 1.27% (7.98 mV)
-     - 1.584%
+     - 1.45% (9.13 mV)
+     - 1.811%
    * - VSS
-     - 1.32% (8.33 mV)
-     - 1.653%
+     - 1.31% (8.27 mV)
+     - 1.642%
 
 Both rails stay under the 3% limit, so the block leaves the rest of the 3%
 to the package and the chip. A chip budget for the bump and package drop
@@ -320,7 +304,7 @@ rising edges (2,570 in release 1.0) from the edge at which the pin register firs
 and overwrites every memory (see the interface document, Memory BIST).
 
 The 16 scan chains start at ``scan_in[i]`` and end at ``scan_out[i]``,
-balanced to within one flop (9,164 scan flops in run r21). The first and
+balanced to within one flop (9,164 scan flops in run r27). The first and
 last flop of every chain are clocked from the free-running clock, not
 through a clock gate. ASAP7's scan flop has only an inverted output, so
 every chain inverts at each stage. In
@@ -333,21 +317,21 @@ clock the router's and the control processor's registers at the block's
 mean register arrival, and every picosecond of skew between them comes out
 of the budgets below.
 
-.. list-table:: Mean register clock arrival behind the ``clk`` pin (run r21, ECO database)
+.. list-table:: Mean register clock arrival behind the ``clk`` pin (run r27, ECO database)
    :header-rows: 1
 
    * - corner
      - with an ideal edge at the pin (ps)
      - with a BUFx4 driving the pin, as sign-off (ps)
    * - SS
-     - 329.0
-     - 344.8
+     - 338.4
+     - 354.3
    * - TT
-     - 253.2
-     - 262.8
+     - 260.7
+     - 270.3
    * - FF
-     - 210.1
-     - 216.4
+     - 216.5
+     - 222.8
 
 The Liberty models carry the same latency as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``.
@@ -366,20 +350,20 @@ Each port delay counts from the clock arrival at one register of the block,
 named as the ``-reference_pin`` of every ``set_input_delay`` and
 ``set_output_delay``. That register is the one whose clock arrives nearest
 the mean register arrival, and it is chosen at each corner, since the tree's
-delays do not scale alike from corner to corner. On run r21's ECO database
+delays do not scale alike from corner to corner. On run r27's ECO database
 it is a different register at each corner and the same in every mode:
 
-.. list-table:: Reference register of the port budgets (run r21, ECO database)
+.. list-table:: Reference register of the port budgets (run r27, ECO database)
    :header-rows: 1
 
    * - corner
      - clock pin
    * - SS
-     - ``u_voter/flags[1527]$_DFF_P_/CLK``
+     - ``u_voter/loaded_pattern[2]$_DFF_P_/CLK``
    * - TT
-     - ``u_voter/read_data[1814]$_DFF_P_/CLK``
+     - ``u_voter/voted_slice[191]$_DFF_P_/CLK``
    * - FF
-     - ``u_ingress/rx_data[159]$_DFF_P_/CLK``
+     - ``u_voter/read_data[1200]$_DFF_P_/CLK``
 
 One file for all corners would count the budgets of two corners from a
 register that is not the nearest to the mean there, and the top would not
@@ -425,7 +409,7 @@ warning while the SDC is read counts as one). ``make bad-inputs-handoff``
 shows it fail on damaged inputs (see the checks outside sign-off, Failure
 on bad inputs).
 
-.. list-table:: Worst slack in ps, sign-off and hand-off SDC read back (run r22, ECO database)
+.. list-table:: Worst slack in ps, sign-off and hand-off SDC read back (run r27, ECO database)
    :header-rows: 1
 
    * - mode
@@ -436,58 +420,58 @@ on bad inputs).
      - hold, hand-off
    * - ``func``
      - SS
-     - 31.860
-     - 31.860
-     - 13.209
-     - 13.209
+     - 18.037
+     - 18.037
+     - 11.115
+     - 11.115
    * - ``func``
      - TT
-     - 120.576
-     - 120.576
-     - 10.369
-     - 10.369
+     - 105.339
+     - 105.339
+     - 8.847
+     - 8.847
    * - ``func``
      - FF
-     - 158.290
-     - 158.290
-     - 3.230
-     - 3.230
+     - 149.353
+     - 149.353
+     - 3.010
+     - 3.010
    * - ``shift``
      - SS
-     - 2409.004
-     - 2409.004
-     - 13.209
-     - 13.209
+     - 2695.862
+     - 2695.862
+     - 11.115
+     - 11.115
    * - ``shift``
      - TT
-     - 3348.421
-     - 3348.421
-     - 10.369
-     - 10.369
+     - 3559.355
+     - 3559.355
+     - 8.847
+     - 8.847
    * - ``shift``
      - FF
-     - 3826.662
-     - 3826.662
-     - 3.230
-     - 3.230
+     - 4005.051
+     - 4005.051
+     - 3.010
+     - 3.010
    * - ``bist``
      - SS
-     - 31.860
-     - 31.860
-     - 13.209
-     - 13.209
+     - 18.037
+     - 18.037
+     - 11.115
+     - 11.115
    * - ``bist``
      - TT
-     - 120.576
-     - 120.576
-     - 10.369
-     - 10.369
+     - 105.339
+     - 105.339
+     - 8.847
+     - 8.847
    * - ``bist``
      - FF
-     - 158.290
-     - 158.290
-     - 3.230
-     - 3.230
+     - 149.353
+     - 149.353
+     - 3.010
+     - 3.010
 
 Every figure agrees to the last digit that sign-off reports (1 fs). The
 writing session gives the same figures before ``write_sdc``.
@@ -592,7 +576,7 @@ macro is counted at the specification's estimate (fakeram7_64x256 2.5 mW,
 fakeram_256x128 3.5 mW, fakeram_256x64 2 mW), and every figure that
 includes them is an estimate.
 
-.. list-table:: Power at SS, 0.63 V, 100 C, 1.06 GHz (run r21, ECO database)
+.. list-table:: Power at SS, 0.63 V, 100 C, 1.06 GHz (run r27, ECO database)
    :header-rows: 1
    :widths: 28 16 56
 
@@ -600,9 +584,9 @@ includes them is an estimate.
      - power (mW)
      - basis
    * - ``func``, backlog drain
-     - 77.9, estimate
+     - 77.0, estimate
      - sign-off power check over 1,324.9 to 1,384.3 ns of the workload
-       run: clock 10.6, registers 14.8, combinational 16.6, macros 35.8
+       run: clock 9.3, registers 14.9, combinational 16.9, macros 35.8
        (the stated estimates). Leakage is 1.2 of the total.
    * - ``func``, sustained or idle
      - not measured
@@ -632,29 +616,30 @@ Limits of the views
   hold checks use too. The models therefore read the port slacks better
   than the flat block timing with the derates of ``func.sdc``:
 
-  .. list-table:: Worst port slack under the ``func`` budgets at SS (run r21, ECO database)
+  .. list-table:: Worst port slack under the ``func`` budgets at SS (run r27, ECO database)
      :header-rows: 1
 
      * - check
        - netlist, SPEF and ``func.sdc`` (ps)
        - Liberty model (ps)
      * - input setup
-       - 16.1 (``noc_rx_data[191]``)
-       - 76.0 (``noc_rx_data[191]``)
+       - 18.0 (``noc_rx_data[115]``)
+       - 75.6 (``noc_rx_data[25]``)
      * - input hold
-       - 34.4 (``noc_rx_data[75]``)
-       - 76.7 (``noc_rx_data[75]``)
+       - 55.0 (``noc_rx_data[76]``)
+       - 99.6 (``noc_rx_data[76]``)
      * - output setup
-       - 64.6 (``scan_out[15]``)
-       - 67.5 (``scan_out[15]``)
+       - 56.2 (``mbist_done``)
+       - 59.4 (``mbist_done``)
      * - output hold
-       - 86.7 (``scan_out[3]``)
-       - 101.4 (``scan_out[3]``)
+       - 79.4 (``scan_out[4]``)
+       - 94.8 (``scan_out[4]``)
 
   The flat figures are read with the LEFs, so they count from sign-off's
-  reference register (see Views). At FF the worst NoC input hold slack, at
-  ``noc_rx_data[75]``, is +14.7 ps flat and +40.3 ps in the model, and
-  ``scan_in[15]`` reads +13.6 ps flat. On run
+  reference register (see Views). At FF the worst NoC input hold slack is
+  +30.2 ps flat (``noc_rx_data[126]``) and +59.1 ps in the model
+  (``noc_rx_data[68]``), and ``scan_in[15]`` reads +3.3 ps flat and
+  +33.6 ps in the model. On run
   r12's views the worst pair, at ``scan_in[14]``, read -4.0 ps flat and
   +24.8 ps in the model, and the flat timing with the derates removed
   (``unset_timing_derate`` after ``func.sdc``) gave +25.7 ps, so the

@@ -638,8 +638,9 @@ lane's bit in REPORT_MASK stops them and leaves every other check of that lane
 in place.
 
 A read returns REPORT_MASK in bits LANES-1:0 of the reply and 0 above. It is
-a test register, so a write during a test is dropped, leaves it unchanged and
-sets STATUS.write_rejected, and the mask stays constant while a test runs.
+a test register, so a write during a test or while an expired test's reports
+leave is dropped, leaves it unchanged and sets STATUS.write_rejected, and the
+mask stays constant while a test runs.
 Reset returns it to all ones. A BIST run and the start, end or abort of a test
 leave it unchanged.
 
